@@ -1,0 +1,1224 @@
+`timescale 1ns/1ps
+
+module polar_top_tb;
+
+    `include "polar_cases.svh"
+
+    localparam int RESET_EDGES = 16;
+    localparam int REG_RESET_EDGES = 4;
+    localparam real TAP_RESET_NS = 20.0;
+    // rst_n reaches the core through a two-stage synchroniser, so the core
+    // enters reset on the third edge and its registered ports follow on the
+    // fourth. Checks in reset start on the fifth edge and run until the
+    // third edge after release.
+    localparam int RESET_SETTLE = 5;
+    localparam int RELEASE_LAG = 3;
+    localparam int ORDER_DEPTH = 32;
+    localparam int ACK_TIMEOUT = 2000;
+    localparam int PARTITIONS = 8;
+    localparam int BIST_PARTITION = 5;
+    localparam logic [7:0] SIGNATURE = 8'b1000_1011;
+
+    localparam logic [9:0] ADDRESS_ID = 10'h000;
+    localparam logic [9:0] ADDRESS_CONTROL = 10'h001;
+    localparam logic [9:0] ADDRESS_ENABLE = 10'h002;
+    localparam logic [9:0] ADDRESS_STATUS = 10'h003;
+    localparam logic [9:0] ADDRESS_FRAMES_IN = 10'h004;
+    localparam logic [9:0] ADDRESS_FRAMES_OUT = 10'h005;
+    localparam logic [9:0] ADDRESS_ERROR = 10'h006;
+    localparam logic [31:0] ID_VALUE = 32'h504C_0001;
+
+    localparam logic [3:0] IR_IDCODE = 4'b0001;
+    localparam logic [3:0] IR_IJTAG = 4'b1000;
+    localparam logic [3:0] IR_BYPASS = 4'b1111;
+    localparam logic [31:0] IDCODE_VALUE = 32'h1504_C0DF;
+
+    localparam logic [9:0] UNMAPPED [0:7] = '{10'h007, 10'h008, 10'h00F, 10'h010, 10'h0FF, 10'h100, 10'h201, 10'h3FF};
+
+    // A source entry at or above a mark is a frame sent with a broken tlast,
+    // or a descriptor with a bad n
+    localparam int NO_TLAST = 1 << 16;
+    localparam int EARLY_TLAST = 2 << 16;
+    localparam int BAD_DESCRIPTOR = 3 << 16;
+
+    logic         clk;
+    logic         rst_n;
+    logic         reg_clk;
+    logic         reg_rst_n;
+    logic         tck;
+    logic         tms;
+    logic         tdi;
+    wire          tdo;
+    logic         trst_n;
+    logic [63:0]  llr_tdata;
+    logic         llr_tvalid;
+    wire          llr_tready;
+    logic         llr_tlast;
+    wire  [63:0]  soft_tdata;
+    wire          soft_tvalid;
+    logic         soft_tready;
+    wire          soft_tlast;
+    wire  [15:0]  soft_tuser;
+    logic [511:0] pass_in_data;
+    logic         pass_in_valid;
+    wire  [511:0] pass_out_data;
+    wire          pass_out_valid;
+    logic         reg_req;
+    wire          reg_ack;
+    logic         reg_write;
+    logic [9:0]   reg_addr;
+    logic [31:0]  reg_wdata;
+    wire  [31:0]  reg_rdata;
+    logic         scan_en;
+    logic         test_mode;
+    logic [15:0]  scan_in;
+    wire  [15:0]  scan_out;
+
+    polar_top dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .reg_clk        (reg_clk),
+        .reg_rst_n      (reg_rst_n),
+        .tck            (tck),
+        .tms            (tms),
+        .tdi            (tdi),
+        .tdo            (tdo),
+        .trst_n         (trst_n),
+        .llr_tdata      (llr_tdata),
+        .llr_tvalid     (llr_tvalid),
+        .llr_tready     (llr_tready),
+        .llr_tlast      (llr_tlast),
+        .soft_tdata     (soft_tdata),
+        .soft_tvalid    (soft_tvalid),
+        .soft_tready    (soft_tready),
+        .soft_tlast     (soft_tlast),
+        .soft_tuser     (soft_tuser),
+        .pass_in_data   (pass_in_data),
+        .pass_in_valid  (pass_in_valid),
+        .pass_out_data  (pass_out_data),
+        .pass_out_valid (pass_out_valid),
+        .reg_req        (reg_req),
+        .reg_ack        (reg_ack),
+        .reg_write      (reg_write),
+        .reg_addr       (reg_addr),
+        .reg_wdata      (reg_wdata),
+        .reg_rdata      (reg_rdata),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // Clocks
+    real clk_period_ns;
+
+    initial begin
+        clk = 1'b0;
+        clk_period_ns = 1.176;
+        void'($value$plusargs("period_ns=%f", clk_period_ns));
+        forever #(clk_period_ns / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        reg_clk = 1'b0;
+        #2.3;
+        forever #5.0 reg_clk = ~reg_clk;
+    end
+
+    initial begin
+        tck = 1'b0;
+        #7.7;
+        forever #10.0 tck = ~tck;
+    end
+
+    // Bench state
+    longint cycle;
+    bit     checking;
+    int     reset_edges;
+    int     release_edges;
+    int     reset_request;
+    bit     reset_hold;
+    bit     reset_restarts_source;
+    int     restart_frames [$];
+
+    int  source_queue [$];
+    int  source_gap_percent;
+    bit  source_offering;
+    bit  source_holding;
+    bit  source_taken;
+    int  source_entry;
+    int  source_frame;
+    int  source_beat;
+    int  source_length;
+
+    int  sink_ready_percent;
+    bit  sink_hold;
+
+    typedef enum int {PASS_QUIET, PASS_TOGGLE, PASS_PATTERN} pass_mode_t;
+    pass_mode_t pass_mode;
+    int     pass_burst;
+    int     pass_gap;
+    logic   pass_valid_delayed [0:1];
+    logic [511:0] pass_data_delayed [0:1];
+    longint pass_beats_out;
+
+    int     inside_frames [$];
+    int     result_beat;
+    int     frames_accepted;
+    int     frames_delivered;
+    int     frames_completed;
+    int     most_inside;
+    bit     soft_pending;
+    logic [63:0] pending_data;
+    logic [15:0] pending_user;
+    logic   pending_last;
+    longint first_beat_cycle [$];
+    longint descriptor_cycle [$];
+    int     completed_order [$];
+
+    int     reg_reset_edges;
+    bit     reg_abort;
+
+    initial begin
+        cycle = 0;
+        checking = 1'b0;
+        reset_edges = 0;
+        release_edges = 0;
+        reset_request = 0;
+        reset_hold = 1'b1;
+        reset_restarts_source = 1'b0;
+        source_gap_percent = 0;
+        source_offering = 1'b0;
+        source_holding = 1'b0;
+        source_taken = 1'b0;
+        source_entry = 0;
+        source_frame = 0;
+        source_beat = 0;
+        source_length = 0;
+        sink_ready_percent = 100;
+        sink_hold = 1'b0;
+        pass_mode = PASS_QUIET;
+        pass_burst = 0;
+        pass_gap = 0;
+        pass_valid_delayed[0] = 1'b0;
+        pass_valid_delayed[1] = 1'b0;
+        pass_data_delayed[0] = '0;
+        pass_data_delayed[1] = '0;
+        pass_beats_out = 0;
+        result_beat = 0;
+        frames_accepted = 0;
+        frames_delivered = 0;
+        frames_completed = 0;
+        most_inside = 0;
+        soft_pending = 1'b0;
+        pending_data = '0;
+        pending_user = '0;
+        pending_last = 1'b0;
+        reg_reset_edges = 0;
+        reg_abort = 1'b0;
+
+        rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        trst_n = 1'b0;
+        tms = 1'b1;
+        tdi = 1'b0;
+        llr_tdata = '0;
+        llr_tvalid = 1'b0;
+        llr_tlast = 1'b0;
+        soft_tready = 1'b0;
+        pass_in_data = '0;
+        pass_in_valid = 1'b0;
+        reg_req = 1'b0;
+        reg_write = 1'b0;
+        reg_addr = '0;
+        reg_wdata = '0;
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        scan_in = '0;
+    end
+
+    // Core monitor
+    always @(posedge clk) begin
+        cycle++;
+
+        if (!rst_n) begin
+            reset_edges++;
+            release_edges = 0;
+        end else begin
+            reset_edges = 0;
+            if (release_edges < 1000) release_edges++;
+        end
+
+        if (reset_edges == RESET_SETTLE) begin
+            checking = 1'b1;
+            inside_frames.delete();
+            result_beat = 0;
+            frames_accepted = 0;
+            frames_delivered = 0;
+            soft_pending = 1'b0;
+        end
+
+        if (checking) begin
+            if ($isunknown({llr_tready, soft_tvalid, pass_out_valid})) fail("unknown control output");
+
+            if (reset_edges >= RESET_SETTLE || (reset_edges == 0 && release_edges <= RELEASE_LAG)) begin
+                if (llr_tready !== 1'b0) fail("llr_tready high in reset");
+                if (soft_tvalid !== 1'b0) fail("soft_tvalid high in reset");
+                if (pass_out_valid !== 1'b0) fail("pass_out_valid high in reset");
+            end else begin
+                // LLR input
+                if (llr_tvalid && llr_tready) begin
+                    source_taken = 1'b1;
+                    if (source_beat == 0 && source_frame >= 0) begin
+                        if (inside_frames.size() >= ORDER_DEPTH) fail("more frames in flight than the order FIFO holds");
+                        inside_frames.push_back(source_frame);
+                        descriptor_cycle.push_back(cycle);
+                        frames_accepted++;
+                        if (inside_frames.size() > most_inside) most_inside = inside_frames.size();
+                    end
+                end
+
+                // soft output
+                if (soft_pending) begin
+                    if (soft_tvalid !== 1'b1 || soft_tdata !== pending_data || soft_tuser !== pending_user
+                        || soft_tlast !== pending_last) begin
+                        fail("soft beat changed before it was taken");
+                    end
+                end
+                if (soft_tvalid && soft_tready) begin
+                    check_soft_beat();
+                end
+                soft_pending = soft_tvalid && !soft_tready;
+                pending_data = soft_tdata;
+                pending_user = soft_tuser;
+                pending_last = soft_tlast;
+            end
+
+            // passing bus, two edges late
+            if (reset_edges == 0 && release_edges > RELEASE_LAG + 3) begin
+                if (pass_out_valid !== pass_valid_delayed[1]) begin
+                    fail($sformatf("pass_out_valid %b, two cycles earlier pass_in_valid %b", pass_out_valid, pass_valid_delayed[1]));
+                end
+                if (pass_valid_delayed[1] && pass_out_data !== pass_data_delayed[1]) begin
+                    fail("pass_out_data differs from pass_in_data two cycles earlier");
+                end
+                if (pass_out_valid) pass_beats_out++;
+            end
+        end
+        pass_valid_delayed[1] = pass_valid_delayed[0];
+        pass_data_delayed[1] = pass_data_delayed[0];
+        pass_valid_delayed[0] = pass_in_valid;
+        pass_data_delayed[0] = pass_in_data;
+    end
+
+    task automatic check_soft_beat();
+        int frame;
+        logic [63:0] expected;
+        logic expected_last;
+
+        if (inside_frames.size() == 0) fail("soft beat with no frame in flight");
+        frame = inside_frames[0];
+        expected = case_soft[soft_start[frame] + result_beat];
+        expected_last = result_beat == frame_soft_beats(frame) - 1;
+        if (soft_tdata !== expected) begin
+            fail($sformatf("%s frame %0d beat %0d: soft %h, expected %h", case_set, frame, result_beat, soft_tdata, expected));
+        end
+        if (soft_tuser !== frame_tag(frame)) begin
+            fail($sformatf("%s frame %0d beat %0d: tag %h, expected %h", case_set, frame, result_beat, soft_tuser, frame_tag(frame)));
+        end
+        if (soft_tlast !== expected_last) begin
+            fail($sformatf("%s frame %0d beat %0d: soft_tlast %b", case_set, frame, result_beat, soft_tlast));
+        end
+        if (result_beat == 0) begin
+            first_beat_cycle.push_back(cycle);
+        end
+        result_beat++;
+        if (expected_last) begin
+            void'(inside_frames.pop_front());
+            completed_order.push_back(frame);
+            frames_completed++;
+            frames_delivered++;
+            result_beat = 0;
+        end
+    endtask
+
+    // Core stimulus
+    // Every core input changes on the falling edge, so a reset release and
+    // the first beat after it fall in one known cycle.
+    always @(negedge clk) begin
+        if (reset_request > 0) begin
+            rst_n = 1'b0;
+            reset_request--;
+        end else if (!rst_n && !reset_hold) begin
+            rst_n = 1'b1;
+            if (reset_restarts_source) begin
+                source_offering = 1'b0;
+                source_holding = 1'b0;
+                reset_restarts_source = 1'b0;
+                while (restart_frames.size() > 0) begin
+                    source_queue.push_back(restart_frames.pop_front());
+                end
+            end
+        end
+
+        if (source_taken) begin
+            source_taken = 1'b0;
+            source_holding = 1'b0;
+            source_beat++;
+            if (source_beat == source_length) begin
+                source_offering = 1'b0;
+            end
+        end
+        if (!source_offering && source_queue.size() > 0) begin
+            source_entry = source_queue.pop_front();
+            source_frame = source_entry == BAD_DESCRIPTOR ? -1 : source_entry % NO_TLAST % case_frame_total;
+            source_length = source_frame < 0 ? 1 : frame_stream_beats(source_frame, 1'b1);
+            source_beat = 0;
+            source_offering = 1'b1;
+        end
+        if (source_offering && (source_holding || source_gap_percent == 0 || $urandom_range(99) >= source_gap_percent)) begin
+            llr_tvalid = 1'b1;
+            if (source_frame < 0) begin
+                llr_tdata = {32'h0, 12'd0, 4'd5, 16'hBAD0};
+                llr_tlast = 1'b0;
+            end else begin
+                llr_tdata = case_stream[stream_start[source_frame] + source_beat];
+                llr_tlast = source_beat == source_length - 1;
+                if (source_entry >= EARLY_TLAST) begin
+                    llr_tlast = source_beat == 3;
+                end else if (source_entry >= NO_TLAST) begin
+                    llr_tlast = 1'b0;
+                end
+            end
+            source_holding = 1'b1;
+        end else begin
+            llr_tvalid = 1'b0;
+            llr_tdata = '0;
+            llr_tlast = 1'b0;
+        end
+
+        if (sink_hold) begin
+            soft_tready = 1'b0;
+        end else begin
+            soft_tready = sink_ready_percent >= 100 || $urandom_range(99) < sink_ready_percent;
+        end
+
+        drive_pass_bus();
+    end
+
+    function automatic logic [511:0] random_word();
+        logic [511:0] word;
+
+        for (int index = 0; index < 16; index++) begin
+            word[index * 32 +: 32] = $urandom();
+        end
+        return word;
+    endfunction
+
+    task automatic drive_pass_bus();
+        case (pass_mode)
+            PASS_QUIET: begin
+                pass_in_valid = 1'b0;
+                pass_in_data = '0;
+            end
+            PASS_TOGGLE: begin
+                pass_in_valid = 1'b1;
+                pass_in_data = random_word();
+            end
+            default: begin
+                // single beats, bursts and gaps of random length
+                if (pass_burst == 0 && pass_gap == 0) begin
+                    pass_burst = $urandom_range(3) == 0 ? 1 : $urandom_range(1, 40);
+                    pass_gap = $urandom_range(3) == 0 ? 0 : $urandom_range(1, 6);
+                end
+                if (pass_burst > 0) begin
+                    pass_in_valid = 1'b1;
+                    pass_burst--;
+                end else begin
+                    pass_in_valid = 1'b0;
+                    pass_gap--;
+                end
+                pass_in_data = random_word();
+            end
+        endcase
+    endtask
+
+    // Register port monitor
+    always @(posedge reg_clk) begin
+        if (!reg_rst_n) begin
+            reg_reset_edges++;
+            if (checking && reg_reset_edges >= REG_RESET_EDGES && reg_ack !== 1'b0) fail("reg_ack high in reset");
+        end else begin
+            reg_reset_edges = 0;
+            if (checking && $isunknown(reg_ack)) fail("reg_ack unknown");
+        end
+    end
+
+    // Sequencing helpers
+    task automatic reset_core(input int edges, input bit restart_source);
+        @(posedge clk);
+        reset_restarts_source = restart_source;
+        reset_request = edges;
+        wait (reset_request == 0);
+        @(posedge clk);
+        while (!rst_n) @(posedge clk);
+    endtask
+
+    // Frame numbers past the end of the set wrap round to its start
+    task automatic send_frames(input int first, input int count);
+        for (int frame = first; frame < first + count; frame++) begin
+            source_queue.push_back(frame % case_frame_total);
+        end
+    endtask
+
+    task automatic wait_completed(input int count);
+        while (frames_completed < count) @(posedge clk);
+    endtask
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_drained();
+        while (source_offering || source_queue.size() > 0 || inside_frames.size() > 0) @(posedge clk);
+    endtask
+
+    // Register host: four-phase request and acknowledge on reg_clk
+    // at_once raises the request in the current cycle, used right after a
+    // reset release on the falling edge
+    task automatic register_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data, output bit aborted, input bit at_once = 1'b0);
+        int waited;
+
+        aborted = 1'b0;
+        read_data = 'x;
+        if (!at_once) @(negedge reg_clk);
+        reg_req = 1'b1;
+        reg_write = write;
+        reg_addr = address;
+        reg_wdata = data;
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            if (reg_abort) begin
+                aborted = 1'b1;
+                return;
+            end
+            if (++waited > ACK_TIMEOUT) fail($sformatf("no reg_ack for address %h", address));
+        end while (reg_ack !== 1'b1);
+        read_data = reg_rdata;
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        reg_write = $urandom_range(1);
+        reg_addr = 10'($urandom());
+        reg_wdata = $urandom();
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            if (reg_abort) begin
+                aborted = 1'b1;
+                return;
+            end
+            if (++waited > ACK_TIMEOUT) fail($sformatf("reg_ack stays high after address %h", address));
+        end while (reg_ack !== 1'b0);
+    endtask
+
+    task automatic register_write(input logic [9:0] address, input logic [31:0] data);
+        logic [31:0] ignored;
+        bit aborted;
+
+        register_access(1'b1, address, data, ignored, aborted);
+    endtask
+
+    task automatic register_read(input logic [9:0] address, output logic [31:0] data);
+        bit aborted;
+
+        register_access(1'b0, address, '0, data, aborted);
+        if ($isunknown(data)) fail($sformatf("register %h reads %h", address, data));
+    endtask
+
+    task automatic expect_register(input logic [9:0] address, input logic [31:0] mask, input logic [31:0] expected);
+        logic [31:0] data;
+
+        register_read(address, data);
+        if ((data & mask) !== (expected & mask)) begin
+            fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+        end
+    endtask
+
+    task automatic reset_register_port(input int edges);
+        @(negedge reg_clk);
+        reg_abort = 1'b1;
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        repeat (edges) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        reg_abort = 1'b0;
+    endtask
+
+    // TMS is high while trst_n rises and low for the first tck edge after,
+    // which must already move the TAP to Run-Test/Idle
+    task automatic tap_reset_pin();
+        tms = 1'b1;
+        trst_n = 1'b0;
+        #(TAP_RESET_NS);
+        @(negedge tck);
+        trst_n = 1'b1;
+        #1.0;
+        tms = 1'b0;
+        @(posedge tck);
+        for (int index = 0; index < PARTITIONS; index++) segment_length[index] = 1;
+    endtask
+
+    // TAP host: TMS and TDI change on the falling edge, TDO is read before
+    // the rising edge
+    task automatic tap_step(input bit tms_value, input bit tdi_value, output logic tdo_value);
+        @(negedge tck);
+        tms = tms_value;
+        tdi = tdi_value;
+        @(posedge tck);
+        tdo_value = tdo;
+    endtask
+
+    task automatic tap_idle(input int steps);
+        logic ignored;
+
+        repeat (steps) tap_step(1'b0, 1'b0, ignored);
+    endtask
+
+    task automatic tap_logic_reset();
+        logic ignored;
+
+        repeat (5) tap_step(1'b1, 1'b0, ignored);
+        tap_step(1'b0, 1'b0, ignored);
+    endtask
+
+    // From Run-Test/Idle through Shift, length bits behind eight signature
+    // bits, and back to Run-Test/Idle. Bit p of the vectors is the cell p
+    // places after tdi.
+    task automatic tap_shift(input bit instruction, input int length, input logic [255:0] write_bits,
+                             output logic [255:0] read_bits);
+        logic ignored;
+        logic value;
+        logic [7:0] returned;
+        string register_name;
+
+        register_name = instruction ? "instruction" : "data";
+        read_bits = '0;
+        tap_step(1'b1, 1'b0, ignored);
+        if (instruction) tap_step(1'b1, 1'b0, ignored);
+        tap_step(1'b0, 1'b0, ignored);
+        tap_step(1'b0, 1'b0, ignored);
+        for (int step = 0; step < length + 8; step++) begin
+            tap_step(step == length + 7, step < 8 ? SIGNATURE[step] : write_bits[length - 1 - (step - 8)], value);
+            if (step < length) begin
+                read_bits[length - 1 - step] = value;
+            end else begin
+                returned[step - length] = value;
+            end
+        end
+        tap_step(1'b1, 1'b0, ignored);
+        tap_step(1'b0, 1'b0, ignored);
+        if (returned !== SIGNATURE) begin
+            fail($sformatf("%s register is not %0d bits long", register_name, length));
+        end
+    endtask
+
+    // The instruction's LSB sits next to tdo
+    task automatic tap_instruction(input logic [3:0] code);
+        logic [255:0] write_bits;
+        logic [255:0] read_bits;
+        logic [3:0] captured;
+
+        write_bits = '0;
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+            write_bits[3 - bit_index] = code[bit_index];
+        end
+        tap_shift(1'b1, 4, write_bits, read_bits);
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+            captured[bit_index] = read_bits[3 - bit_index];
+        end
+        if (captured !== 4'b0101) fail($sformatf("instruction register captures %b", captured));
+    endtask
+
+    task automatic check_idcode();
+        logic [255:0] read_bits;
+        logic [31:0] idcode;
+
+        tap_shift(1'b0, 32, '0, read_bits);
+        for (int bit_index = 0; bit_index < 32; bit_index++) begin
+            idcode[bit_index] = read_bits[31 - bit_index];
+        end
+        if (idcode !== IDCODE_VALUE) fail($sformatf("IDCODE %h", idcode));
+    endtask
+
+    // IJTAG network: a segment per partition from tdi to tdo. A closed
+    // segment is its SIB alone. An open one adds the BIST register, the
+    // nested SIB and, if that is open, the diagnosis register.
+    int segment_length [0:PARTITIONS-1];
+
+    function automatic int network_length();
+        int total = 0;
+
+        for (int index = 0; index < PARTITIONS; index++) total += segment_length[index];
+        return total;
+    endfunction
+
+    function automatic int segment_offset(input int partition);
+        int total = 0;
+
+        for (int index = 0; index < partition; index++) total += segment_length[index];
+        return total;
+    endfunction
+
+    task automatic ijtag_scan(input int partition, input bit sib, input bit run, input bit nested,
+                              output logic [7:0] status, output logic [11:0] diagnosis);
+        logic [255:0] write_bits;
+        logic [255:0] read_bits;
+        int offset;
+
+        offset = segment_offset(partition);
+        write_bits = '0;
+        write_bits[offset] = sib;
+        if (segment_length[partition] > 1) begin
+            write_bits[offset + 8] = run;
+            write_bits[offset + 9] = nested;
+        end
+        tap_shift(1'b0, network_length(), write_bits, read_bits);
+
+        status = 'x;
+        diagnosis = 'x;
+        for (int index = 0; index < PARTITIONS; index++) begin
+            if (read_bits[segment_offset(index)] !== (segment_length[index] > 1)) begin
+                fail($sformatf("SIB of partition %0d captures %b", index, read_bits[segment_offset(index)]));
+            end
+        end
+        if (segment_length[partition] > 1) begin
+            for (int bit_index = 0; bit_index < 8; bit_index++) begin
+                status[bit_index] = read_bits[offset + 8 - bit_index];
+            end
+            if (status[7:4] !== 4'b0101) fail($sformatf("BIST register of partition %0d reads %b", partition, status));
+            if (read_bits[offset + 9] !== (segment_length[partition] > 10)) fail("nested SIB captures a wrong value");
+        end
+        if (segment_length[partition] > 10) begin
+            for (int bit_index = 0; bit_index < 12; bit_index++) begin
+                diagnosis[bit_index] = read_bits[offset + 21 - bit_index];
+            end
+        end
+
+        segment_length[partition] = !sib ? 1 : segment_length[partition] > 1 && nested ? 22 : 10;
+    endtask
+
+    task automatic run_bist_on(input int partition, output logic [7:0] status);
+        logic [11:0] diagnosis;
+        bit busy_seen;
+
+        ijtag_scan(partition, 1'b1, 1'b0, 1'b0, status, diagnosis);
+        ijtag_scan(partition, 1'b1, 1'b1, 1'b0, status, diagnosis);
+        if (status[0] !== 1'b0) fail("BIST run bit set before it was written");
+        busy_seen = 1'b0;
+        do begin
+            ijtag_scan(partition, 1'b1, 1'b1, 1'b0, status, diagnosis);
+            busy_seen |= status[1];
+        end while (!(busy_seen && status[2] === 1'b1));
+    endtask
+
+    task automatic clear_network();
+        logic [7:0] status;
+        logic [11:0] diagnosis;
+
+        for (int index = 0; index < PARTITIONS; index++) begin
+            if (segment_length[index] > 1) ijtag_scan(index, 1'b0, 1'b0, 1'b0, status, diagnosis);
+        end
+    endtask
+
+    // Power-up: all three resets together, trst_n first to rise
+    task automatic bring_up();
+        reset_hold = 1'b1;
+        rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        #30.0;
+        tap_reset_pin();
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        @(posedge clk);
+        reset_hold = 1'b0;
+        while (!rst_n || release_edges <= RELEASE_LAG) @(posedge clk);
+    endtask
+
+    // Runs
+    task automatic run_frames(input string set, input int source_gap, input int sink_percent);
+        load_cases(set, 1'b1);
+        source_gap_percent = source_gap;
+        sink_ready_percent = sink_percent;
+        send_frames(0, case_frame_total);
+        wait_completed(case_frame_total);
+    endtask
+
+    // Throughput counts whole rounds of the eight partitions: from the first
+    // beat of the first frame of the second round to the first beat of the
+    // frame a whole number of rounds later, with the coded bits of the frames
+    // in between. The first round fills the pipeline and is left out.
+    task automatic run_workload();
+        string pass_setting;
+        int first;
+        int last;
+        longint coded_bits;
+        real window_ns;
+
+        pass_mode = PASS_TOGGLE;
+        if ($value$plusargs("pass_bus=%s", pass_setting) && pass_setting == "quiet") begin
+            pass_mode = PASS_QUIET;
+        end
+        load_cases("top_load", 1'b1);
+        first = PARTITIONS;
+        last = 2 * PARTITIONS;
+        send_frames(0, 3 * PARTITIONS);
+        wait_completed(3 * PARTITIONS);
+
+        coded_bits = 0;
+        for (int index = first; index < last; index++) begin
+            coded_bits += 1 << frame_n(completed_order[index]);
+        end
+        window_ns = real'(first_beat_cycle[last] - first_beat_cycle[first]) * clk_period_ns;
+        $display("FIGURE throughput_mbps %.1f", real'(coded_bits) / window_ns * 1000.0);
+        $display("FIGURE window_start_ns %.1f", real'(first_beat_cycle[first]) * clk_period_ns);
+        $display("FIGURE window_end_ns %.1f", real'(first_beat_cycle[last]) * clk_period_ns);
+        if (pass_mode == PASS_TOGGLE && pass_beats_out < cycle / 2) fail("passing bus carried too few beats");
+    endtask
+
+    task automatic run_partial();
+        logic [31:0] status;
+        int first;
+        int last;
+
+        register_write(ADDRESS_ENABLE, 32'h0000_0003);
+        load_cases("top_load", 1'b1);
+        first = 2;
+        last = 6;
+        send_frames(0, last + 1);
+        while (frames_completed < first + 1) @(posedge clk);
+        $display("FIGURE window_start_ns %.1f", real'(first_beat_cycle[first]) * clk_period_ns);
+        while (frames_completed < last) begin
+            register_read(ADDRESS_STATUS, status);
+            if (status[7:2] !== 6'b0) fail($sformatf("disabled partitions busy: status %h", status));
+            wait_cycles(2000);
+        end
+        wait_completed(last + 1);
+        $display("FIGURE window_end_ns %.1f", real'(first_beat_cycle[last]) * clk_period_ns);
+        register_write(ADDRESS_ENABLE, 32'h0000_00FF);
+    endtask
+
+    task automatic run_idle();
+        logic [31:0] status;
+        longint start;
+
+        do begin
+            register_read(ADDRESS_STATUS, status);
+        end while (status[7:0] !== 8'h00);
+        start = cycle;
+        $display("FIGURE window_start_ns %.1f", $realtime);
+        repeat (3000) begin
+            @(posedge clk);
+            if (soft_tvalid !== 1'b0 || pass_out_valid !== 1'b0) fail("output activity with no frame");
+        end
+        $display("FIGURE window_end_ns %.1f", $realtime);
+        register_read(ADDRESS_STATUS, status);
+        if (status[10:0] !== 11'b110_0000_0000) fail($sformatf("idle status %h", status));
+    endtask
+
+    task automatic run_order();
+        logic [31:0] status;
+
+        load_cases("top_mixed", 1'b1);
+        sink_hold = 1'b1;
+        send_frames(0, ORDER_DEPTH + PARTITIONS);
+
+        // hold the results for longer than a decode and until the input has
+        // stalled or run dry
+        wait_cycles(10000);
+        begin
+            int still = 0;
+            while (still < 2000 && (source_offering || source_queue.size() > 0)) begin
+                @(posedge clk);
+                still = llr_tready === 1'b1 ? 0 : still + 1;
+            end
+        end
+        register_read(ADDRESS_STATUS, status);
+        if (status[8] !== (inside_frames.size() == ORDER_DEPTH)) begin
+            fail($sformatf("order FIFO full flag %b with %0d frames in flight", status[8], inside_frames.size()));
+        end
+        sink_hold = 1'b0;
+        sink_ready_percent = 60;
+        wait_completed(ORDER_DEPTH + PARTITIONS);
+        $display("most frames in flight: %0d", most_inside);
+    endtask
+
+    task automatic run_passbus();
+        logic [31:0] ignored;
+
+        repeat (50) begin
+            @(posedge clk);
+            if (pass_out_valid !== 1'b0) fail("pass_out_valid not 0 after reset");
+        end
+        pass_mode = PASS_PATTERN;
+        wait_cycles(3000);
+        reset_core(RESET_EDGES, 1'b1);
+        wait_cycles(3000);
+        pass_mode = PASS_TOGGLE;
+        wait_cycles(500);
+        pass_mode = PASS_QUIET;
+        wait_cycles(10);
+        if (pass_beats_out == 0) fail("no beat on the passing bus");
+    endtask
+
+    task automatic run_regport();
+        logic [31:0] data;
+        logic [31:0] old_value;
+        bit aborted;
+        real span;
+
+        load_cases("top_smoke", 1'b1);
+
+        // reset values and read-only registers
+        expect_register(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE);
+        expect_register(ADDRESS_CONTROL, 32'h1, 32'h1);
+        expect_register(ADDRESS_ENABLE, 32'hFF, 32'hFF);
+        expect_register(ADDRESS_FRAMES_IN, 32'hFFFF_FFFF, 0);
+        expect_register(ADDRESS_FRAMES_OUT, 32'hFFFF_FFFF, 0);
+        expect_register(ADDRESS_ERROR, 32'h3, 0);
+        register_write(ADDRESS_ID, 32'h0);
+        expect_register(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE);
+
+        // unmapped addresses read 0 and ignore writes
+        foreach (UNMAPPED[index]) begin
+            register_write(UNMAPPED[index], 32'hFFFF_FFFF);
+            expect_register(UNMAPPED[index], 32'hFFFF_FFFF, 0);
+        end
+        expect_register(ADDRESS_CONTROL, 32'h1, 32'h1);
+        expect_register(ADDRESS_ENABLE, 32'hFF, 32'hFF);
+
+        // dispatch_enable holds the next descriptor
+        register_write(ADDRESS_CONTROL, 32'h0);
+        expect_register(ADDRESS_CONTROL, 32'h1, 32'h0);
+        send_frames(0, 1);
+        wait_cycles(400);
+        if (frames_accepted != 0) fail("descriptor accepted with dispatch disabled");
+        expect_register(ADDRESS_STATUS, 32'h200, 32'h200);
+        register_write(ADDRESS_CONTROL, 32'h1);
+        wait_completed(1);
+
+        // no enabled partition holds it too
+        register_write(ADDRESS_ENABLE, 32'h0);
+        expect_register(ADDRESS_ENABLE, 32'hFF, 32'h0);
+        send_frames(1, 1);
+        wait_cycles(400);
+        if (frames_accepted != 1) fail("descriptor accepted with no partition enabled");
+        register_write(ADDRESS_ENABLE, 32'h81);
+        expect_register(ADDRESS_ENABLE, 32'hFF, 32'h81);
+        wait_completed(2);
+        register_write(ADDRESS_ENABLE, 32'hFF);
+
+        // frame counters
+        wait_drained();
+        wait_cycles(100);
+        expect_register(ADDRESS_FRAMES_IN, 32'hFFFF_FFFF, frames_accepted);
+        expect_register(ADDRESS_FRAMES_OUT, 32'hFFFF_FFFF, frames_delivered);
+
+        // ERROR bits, set by a bad descriptor and a wrong tlast, cleared by one
+        source_queue.push_back(BAD_DESCRIPTOR);
+        send_frames(2, 1);
+        wait_completed(3);
+        expect_register(ADDRESS_ERROR, 32'h3, 32'h1);
+        source_queue.push_back(NO_TLAST + 3);
+        source_queue.push_back(EARLY_TLAST + 4);
+        wait_completed(5);
+        expect_register(ADDRESS_ERROR, 32'h3, 32'h3);
+        register_write(ADDRESS_ERROR, 32'h0);
+        expect_register(ADDRESS_ERROR, 32'h3, 32'h3);
+        register_write(ADDRESS_ERROR, 32'h1);
+        expect_register(ADDRESS_ERROR, 32'h3, 32'h2);
+        register_write(ADDRESS_ERROR, 32'h2);
+        expect_register(ADDRESS_ERROR, 32'h3, 32'h0);
+
+        // reg_rst_n in each cycle of a write: the register holds the old or
+        // the new value, whole
+        span = $realtime;
+        register_write(ADDRESS_ENABLE, 32'hFF);
+        span = ($realtime - span) / 10.0;
+        for (int offset = 0; offset <= span; offset++) begin
+            logic [31:0] written;
+
+            register_read(ADDRESS_ENABLE, old_value);
+            written = ~old_value & 32'hFF;
+            fork
+                register_access(1'b1, ADDRESS_ENABLE, written, data, aborted);
+                begin
+                    repeat (offset) @(negedge reg_clk);
+                    reset_register_port(REG_RESET_EDGES);
+                end
+            join
+            register_read(ADDRESS_ENABLE, data);
+            if ((data & 32'hFF) !== (old_value & 32'hFF) && (data & 32'hFF) !== written) begin
+                fail($sformatf("partial write after reg_rst_n: %h, was %h, written %h", data, old_value, written));
+            end
+            expect_register(ADDRESS_CONTROL, 32'h1, 32'h1);
+            expect_register(ADDRESS_ERROR, 32'h3, 32'h0);
+        end
+        register_write(ADDRESS_ENABLE, 32'hFF);
+        send_frames(5, 3);
+        wait_completed(8);
+    endtask
+
+    task automatic run_tap_bist();
+        logic [255:0] read_bits;
+        logic [7:0] status;
+        logic [11:0] diagnosis;
+        logic [31:0] register;
+        logic ignored;
+
+        // bring_up released trst_n with TMS high and stepped to Run-Test/Idle
+        // on the first edge
+        tap_instruction(IR_IDCODE);
+        check_idcode();
+        tap_logic_reset();
+        check_idcode();
+        if (tdo !== 1'b0) fail("tdo driven outside a shift state");
+
+        // BYPASS, also for an unused code
+        tap_instruction(IR_BYPASS);
+        tap_shift(1'b0, 1, '0, read_bits);
+        if (read_bits[0] !== 1'b0) fail("BYPASS captures 1");
+        tap_instruction(4'b0110);
+        tap_shift(1'b0, 1, '0, read_bits);
+
+        // IJTAG: eight closed SIBs, then one partition opened and tested
+        tap_instruction(IR_IJTAG);
+        tap_shift(1'b0, 8, '0, read_bits);
+        if (read_bits[7:0] !== 8'h00) fail("closed SIBs capture 1");
+        run_bist_on(BIST_PARTITION, status);
+        if (status[3] !== 1'b0) fail("BIST reports a failure on good macros");
+        ijtag_scan(BIST_PARTITION, 1'b1, 1'b1, 1'b1, status, diagnosis);
+        ijtag_scan(BIST_PARTITION, 1'b1, 1'b0, 1'b1, status, diagnosis);
+        if (diagnosis !== 12'h000) fail($sformatf("diagnosis %h on good macros", diagnosis));
+        if (network_length() != 7 + 22) fail("network length");
+        clear_network();
+        tap_shift(1'b0, 8, '0, read_bits);
+
+        // the partitions decode afterwards
+        run_frames("top_smoke", 0, 100);
+        expect_register(ADDRESS_STATUS, 32'h700, 32'h600);
+    endtask
+
+    // +sram_fault names faulty macro instances, +bist_diagnosis the flags
+    // that the partition under test must report
+    task automatic run_tap_bist_fault();
+        logic [7:0] status;
+        logic [11:0] diagnosis;
+        logic [11:0] expected;
+
+        if (!$value$plusargs("bist_diagnosis=%h", expected)) fail("tap_bist_fault needs +bist_diagnosis");
+        tap_instruction(IR_IJTAG);
+        run_bist_on(BIST_PARTITION, status);
+        if (status[3] !== 1'b1) fail("BIST misses the faulty macros");
+        ijtag_scan(BIST_PARTITION, 1'b1, 1'b1, 1'b1, status, diagnosis);
+        ijtag_scan(BIST_PARTITION, 1'b1, 1'b0, 1'b1, status, diagnosis);
+        if (diagnosis !== expected) fail($sformatf("diagnosis %h, expected %h", diagnosis, expected));
+        clear_network();
+    endtask
+
+    task automatic run_bist_reset();
+        logic [7:0] status;
+        logic [11:0] diagnosis;
+        int before_done;
+        int done;
+        bit busy_seen;
+
+        load_cases("top_load", 1'b1);
+        tap_instruction(IR_IJTAG);
+        ijtag_scan(BIST_PARTITION, 1'b1, 1'b0, 1'b0, status, diagnosis);
+        ijtag_scan(BIST_PARTITION, 1'b1, 1'b1, 1'b0, status, diagnosis);
+
+        // frames arrive while the BIST runs, then reset stops it
+        send_frames(0, PARTITIONS + 1);
+        wait_cycles(2000);
+        source_queue.delete();
+        done = frames_completed;
+        reset_core(RESET_EDGES, 1'b1);
+        send_frames(PARTITIONS + 1, PARTITIONS);
+        wait_cycles(1000);
+        ijtag_scan(BIST_PARTITION, 1'b1, 1'b1, 1'b0, status, diagnosis);
+        if (status[1] !== 1'b0) fail("BIST restarted after rst_n");
+        wait_completed(done + PARTITIONS);
+
+        // a new run bit starts it again, and frames for it wait
+        ijtag_scan(BIST_PARTITION, 1'b1, 1'b0, 1'b0, status, diagnosis);
+        ijtag_scan(BIST_PARTITION, 1'b1, 1'b1, 1'b0, status, diagnosis);
+        done = frames_completed;
+        send_frames(0, PARTITIONS + 1);
+        busy_seen = 1'b0;
+        do begin
+            ijtag_scan(BIST_PARTITION, 1'b1, 1'b1, 1'b0, status, diagnosis);
+            busy_seen |= status[1];
+        end while (!(busy_seen && status[2] === 1'b1));
+        before_done = frames_completed - done;
+        if (status[3] !== 1'b0) fail("BIST reports a failure on good macros");
+        wait_completed(done + PARTITIONS + 1);
+        if (before_done >= PARTITIONS + 1) fail("no frame waited for the BIST");
+        clear_network();
+    endtask
+
+    // The frames wait at the input through the reset, so the first is taken
+    // in the first cycle that llr_tready allows.
+    task automatic run_reset_release();
+        load_cases("top_load", 1'b1);
+        fork
+            reset_core(RESET_EDGES, 1'b0);
+            begin
+                while (reset_edges < RESET_SETTLE) @(posedge clk);
+                send_frames(0, PARTITIONS);
+            end
+        join
+        wait_completed(PARTITIONS);
+        if (descriptor_cycle[PARTITIONS - 1] - descriptor_cycle[0] > 2 * PARTITIONS * frame_stream_beats(0, 1'b1)) begin
+            fail("frames held after reset release");
+        end
+    endtask
+
+    task automatic run_resets();
+        logic [255:0] read_bits;
+        logic [31:0] data;
+        logic [31:0] written;
+        logic [7:0] status;
+        logic [11:0] diagnosis;
+        logic ignored;
+        bit aborted;
+        int done;
+        longint span;
+
+        load_cases("top_mixed", 1'b1);
+        if (case_frame_total < 20) fail("top_mixed holds too few frames for resets");
+        pass_mode = PASS_PATTERN;
+        sink_ready_percent = 80;
+
+        // rst_n alone in mid-traffic, a descriptor in the first cycle after
+        register_write(ADDRESS_ENABLE, 32'h7E);
+        send_frames(0, 6);
+        wait_completed(2);
+        source_queue.delete();
+        restart_frames = '{6, 7};
+        reset_core(RESET_EDGES, 1'b1);
+        done = frames_completed;
+        wait_completed(done + 2);
+        expect_register(ADDRESS_ENABLE, 32'hFF, 32'hFF);
+        expect_register(ADDRESS_FRAMES_IN, 32'hFFFF_FFFF, 2);
+
+        // reg_rst_n alone in mid-traffic, a request in the first cycle after
+        send_frames(8, 4);
+        fork
+            register_access(1'b1, ADDRESS_CONTROL, 32'h1, data, aborted);
+            begin
+                repeat (2) @(negedge reg_clk);
+                reset_register_port(REG_RESET_EDGES);
+                register_access(1'b0, ADDRESS_ID, '0, data, aborted, 1'b1);
+                if (data !== ID_VALUE) fail($sformatf("ID reads %h in the first access after reg_rst_n", data));
+            end
+        join
+
+        // trst_n alone in mid-traffic, a TAP access in the first tck cycle
+        // after
+        tap_instruction(IR_IJTAG);
+        ijtag_scan(2, 1'b1, 1'b0, 1'b0, status, diagnosis);
+        tap_step(1'b1, 1'b0, ignored);
+        tap_step(1'b0, 1'b0, ignored);
+        tap_reset_pin();
+        check_idcode();
+        tap_instruction(IR_IJTAG);
+        tap_shift(1'b0, 8, '0, read_bits);
+        wait_completed(done + 6);
+
+        // rst_n in each clk cycle of a register write
+        span = cycle;
+        register_write(ADDRESS_ENABLE, 32'hFF);
+        span = cycle - span;
+        for (int offset = 0; offset <= span; offset++) begin
+            written = 32'(offset) | 32'h1;
+            fork
+                register_access(1'b1, ADDRESS_ENABLE, written, data, aborted);
+                begin
+                    repeat (offset) @(posedge clk);
+                    reset_core(RESET_EDGES, 1'b1);
+                end
+            join
+            register_read(ADDRESS_ENABLE, data);
+            if ((data & 32'hFF) !== 32'hFF && (data & 32'hFF) !== written) begin
+                fail($sformatf("register write cut by rst_n reads %h", data));
+            end
+        end
+
+        // all three at their minimum lengths from a random start
+        register_write(ADDRESS_ENABLE, $urandom() | 32'h1);
+        done = frames_completed;
+        send_frames(12, 4);
+        repeat ($urandom_range(8, 40)) tap_step(1'($urandom_range(1)), 1'($urandom_range(1)), ignored);
+        wait_cycles($urandom_range(500, 3000));
+        source_queue.delete();
+        fork
+            reset_core(RESET_EDGES, 1'b1);
+            reset_register_port(REG_RESET_EDGES);
+            tap_reset_pin();
+        join
+        check_idcode();
+        expect_register(ADDRESS_ENABLE, 32'hFF, 32'hFF);
+        expect_register(ADDRESS_CONTROL, 32'h1, 32'h1);
+        expect_register(ADDRESS_FRAMES_IN, 32'hFFFF_FFFF, 0);
+        expect_register(ADDRESS_ERROR, 32'h3, 32'h0);
+        done = frames_completed;
+        send_frames(16, case_frame_total - 16);
+        wait_completed(done + case_frame_total - 16);
+    endtask
+
+    // Sequence
+    string test_name;
+    real watchdog_us;
+
+    initial begin
+        watchdog_us = 1000.0;
+        void'($value$plusargs("watchdog_us=%f", watchdog_us));
+        #(watchdog_us * 1000.0);
+        fail("watchdog");
+    end
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "smoke";
+        end
+        bring_up();
+
+        case (test_name)
+            "workload":       run_workload();
+            "partial":        run_partial();
+            "idle":           run_idle();
+            "smoke":          begin
+                                  pass_mode = PASS_PATTERN;
+                                  run_frames("top_smoke", 20, 70);
+                              end
+            "order":          run_order();
+            "passbus":        run_passbus();
+            "regport":        run_regport();
+            "tap_bist":       run_tap_bist();
+            "tap_bist_fault": run_tap_bist_fault();
+            "resets":         run_resets();
+            "reset_release":  run_reset_release();
+            "bist_reset":     run_bist_reset();
+            default:          fail({"unknown test ", test_name});
+        endcase
+
+        wait_drained();
+        wait_cycles(200);
+        if (soft_tvalid !== 1'b0) fail("soft_tvalid high with no frame in flight");
+        $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule
