@@ -1,0 +1,196 @@
+// Result readout. At load it keeps the final metrics and valid flags and picks
+// the best path. Each result beat then takes two codeword reads, and each
+// coded bit becomes the best path's hard decision with, as magnitude, the
+// metric gap to the closest valid path that disagrees (127 when none does).
+// Readout starts while the codeword pass still runs, each beat as soon as its
+// word pair is written.
+module part_soft_output #(
+    parameter int LIST_SIZE = 8
+) (
+    input  logic        clk,
+    input  logic        port_clk,
+    input  logic        rst_n,
+
+    input  logic        load,
+    input  logic [3:0]  load_stages,
+    input  logic [7:0]  pairs_written,
+    input  logic        codeword_writing,
+    input  logic        path_valid [LIST_SIZE],
+    input  logic [9:0]  path_metric [LIST_SIZE],
+    output logic        busy,
+
+    output logic        codeword_ce,
+    output logic [7:0]  codeword_addr,
+    input  logic [31:0] codeword_rdata,
+
+    output logic        result_valid,
+    output logic [63:0] result_data,
+    output logic        result_last,
+    input  logic        result_ready
+);
+
+    typedef enum logic [2:0] {
+        IDLE,
+        SETUP,
+        READ_LOW,
+        READ_HIGH,
+        LAND,
+        FORM,
+        HOLD
+    } state_t;
+
+    state_t     state;
+    logic [3:0] stages;
+    logic [6:0] beat;
+    logic       valid [LIST_SIZE];
+    logic [9:0] metric [LIST_SIZE];
+    logic [2:0] best;
+    logic [6:0] gap [LIST_SIZE];
+    logic [31:0] low_half;
+    logic       last_beat;
+
+    assign last_beat = (beat == 7'((1 << (stages - 4'd3)) - 1));
+
+    // The codeword pass writes word pairs in bit-reversed order.
+    logic [6:0] beat_order;
+    logic       beat_written;
+
+    always_comb begin
+        for (int bit_index = 0; bit_index < 7; bit_index++) begin
+            beat_order[bit_index] = (4'(bit_index) < stages - 4'd3) ? beat[3'(stages - 4'd4 - 4'(bit_index))] : 1'b0;
+        end
+    end
+
+    assign beat_written = !codeword_writing || ({1'b0, beat_order} < pairs_written);
+
+    // Metrics are normalised, so the best valid path (lower index on a tie) is
+    // the first one at zero and every gap is the metric itself.
+    logic [2:0] best_path;
+
+    always_comb begin
+        best_path = '0;
+        for (int path = LIST_SIZE - 1; path >= 0; path--) begin
+            if (valid[path] && metric[path] == 10'd0) begin
+                best_path = 3'(path);
+            end
+        end
+    end
+
+    // four soft values from one codeword word, each through a three-level minimum
+    function automatic logic [31:0] soft_values(input logic [31:0] word);
+        logic [31:0] values;
+        logic        hard;
+        logic [6:0]  level [8];
+        for (int position = 0; position < 4; position++) begin
+            hard = word[8*position + 32'(best)];
+            for (int path = 0; path < 8; path++) begin
+                level[path] = 7'd127;
+                if (path < LIST_SIZE && valid[path] && word[8*position + path] != hard) begin
+                    level[path] = gap[path];
+                end
+            end
+            for (int width = 4; width >= 1; width = width / 2) begin
+                for (int index = 0; index < width; index++) begin
+                    level[index] = (level[2*index+1] < level[2*index]) ? level[2*index+1] : level[2*index];
+                end
+            end
+            values[8*position +: 8] = hard ? 8'(-{1'b0, level[0]}) : {1'b0, level[0]};
+        end
+        return values;
+    endfunction
+
+    logic [31:0] codeword_word;
+    logic [31:0] soft_word;
+
+    assign soft_word = soft_values(codeword_word);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            state <= IDLE;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (load) begin
+                        state <= SETUP;
+                    end
+                end
+                SETUP: begin
+                    state <= READ_LOW;
+                end
+                READ_LOW: begin
+                    if (beat_written) begin
+                        state <= READ_HIGH;
+                    end
+                end
+                READ_HIGH: begin
+                    state <= LAND;
+                end
+                LAND: begin
+                    state <= FORM;
+                end
+                FORM: begin
+                    state <= HOLD;
+                end
+                HOLD: begin
+                    if (result_ready && last_beat) begin
+                        state <= IDLE;
+                    end else if (result_ready) begin
+                        state <= READ_LOW;
+                    end
+                end
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (state == IDLE && load) begin
+            stages <= load_stages;
+            beat   <= '0;
+            for (int path = 0; path < LIST_SIZE; path++) begin
+                valid[path]  <= path_valid[path];
+                metric[path] <= path_metric[path];
+            end
+        end
+        if (state == SETUP) begin
+            best <= best_path;
+            for (int path = 0; path < LIST_SIZE; path++) begin
+                gap[path] <= (metric[path] > 10'd127) ? 7'd127 : metric[path][6:0];
+            end
+        end
+        if (state == READ_HIGH || state == LAND) begin
+            codeword_word <= codeword_rdata;
+        end
+        if (state == LAND) begin
+            low_half <= soft_word;
+        end
+        if (state == HOLD && result_ready) begin
+            beat <= beat + 7'd1;
+        end
+    end
+
+    // result port, on the free clock
+    always_ff @(posedge port_clk) begin
+        if (!rst_n) begin
+            result_valid <= 1'b0;
+            result_last  <= 1'b0;
+        end else if (state == FORM) begin
+            result_valid <= 1'b1;
+            result_last  <= last_beat;
+        end else if (state == HOLD && result_ready) begin
+            result_valid <= 1'b0;
+            result_last  <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge port_clk) begin
+        if (state == FORM) begin
+            result_data <= {soft_word, low_half};
+        end
+    end
+
+    assign codeword_ce   = ((state == READ_LOW) && beat_written) || (state == READ_HIGH);
+    assign codeword_addr = {beat, state == READ_HIGH};
+    assign busy          = (state != IDLE);
+
+endmodule
