@@ -1,6 +1,6 @@
 // Soft-output polar list decoder partition
 module polar_part #(
-    parameter int LIST_SIZE = 8
+    parameter int LIST_SIZE = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,
