@@ -145,31 +145,91 @@ def test_soft_values_and_packing():
 
 # (d) schedule
 
-def schedule_cases():
-    cases = [(6, model.construct_frozen(6, 32)), (7, model.construct_frozen(7, 0)), (8, model.construct_frozen(8, 256))]
-    for mask in schedule.structured_masks(10, 512).values():
-        cases.append((10, mask))
-    return cases
+# polar_part (LIST_SIZE 6) in Verilator 5.046 with result_ready held high. The
+# worst-mask interval is FIGURE frame_cycles of the partition bench:
+#   verilator --binary --timing -Itb -Wno-fatal --top-module polar_part_tb \
+#       tb/models/*.sv rtl/common/*.sv rtl/part/*.sv tb/polar_part_tb.sv
+#   obj_dir/Vpolar_part_tb +test=workload
+# The other figures came from a small bench around polar_part that sends each
+# frame three times back to back and logs the cycle of the last channel word
+# accepted and of each frame's first result beat.
+# (n, mask, last word to first result, result to result after an equal frame)
+RTL_FRAMES = {
+    "worst mask": (10, schedule.worst_structured_mask(10, 512), 6981, 7038),
+    "K=512": (10, model.construct_frozen(10, 512), 6981, 7038),
+    "K=0": (10, model.construct_frozen(10, 0), 5445, 5502),
+    "N=512 K=256": (9, model.construct_frozen(9, 256), 3283, 3303),
+    "N=256 K=256": (8, model.construct_frozen(8, 256), 1929, 1930),
+    "N=128 K=0": (7, model.construct_frozen(7, 0), 539, 531),
+    "N=64 K=32": (6, model.construct_frozen(6, 32), 349, 337),
+}
+
+
+def mixed_frames():
+    constructed = model.construct_frozen
+    upper = constructed(8, 128)
+    upper[128:] = upper[128:][::-1]
+    return [
+        (6, constructed(6, 0)),
+        (6, constructed(6, 64)),
+        (10, schedule.worst_structured_mask(10, 512)),
+        (8, constructed(8, 128)),
+        (8, upper),
+        (9, constructed(9, 200)),
+        (7, constructed(7, 100)),
+        (10, constructed(10, 300)),
+        (6, constructed(6, 32)),
+        (10, constructed(10, 512)),
+    ]
+
+
+# the same bench with these ten frames back to back: the first frame's
+# latency, then the result-to-result intervals
+RTL_MIXED = [253, 433, 6968, 1842, 1546, 3098, 979, 6330, 950, 6724]
+
+
+def test_schedule_matches_rtl():
+    for name, (n, mask, latency, interval) in RTL_FRAMES.items():
+        partition = schedule.Partition([(n, mask)] * 2, 6).run()
+        partition.check()
+        assert (partition.latency(0), partition.interval(1)) == (latency, interval), (name, partition.latency(0), partition.interval(1))
+
+
+def test_schedule_mixed_frames_match_rtl():
+    frames = mixed_frames()
+    partition = schedule.Partition(frames, 6).run()
+    figures = [partition.latency(0)] + [partition.interval(index) for index in range(1, len(frames))]
+    assert figures == RTL_MIXED, figures
 
 
 def test_schedule_never_double_books():
-    for n, frozen in schedule_cases():
-        frame = schedule.FrameSchedule(n, frozen)
-        cycles = frame.run()
-        frame.check()
+    cases = [(6, model.construct_frozen(6, 32)), (7, model.construct_frozen(7, 0)), (8, model.construct_frozen(8, 256))]
+    cases += [(10, mask) for mask in schedule.structured_masks(10, 512).values()]
+    for n, frozen in cases:
+        partition = schedule.Partition([(n, frozen)] * 2, 8).run()
+        partition.check()
 
         # independent recount: one entry per macro and cycle, none lost
         recount = {}
-        for cycle, slot in frame.table.items():
-            for resource in slot:
-                if resource != "pe":
-                    recount[resource] = recount.get(resource, 0) + 1
-        for resource, count in recount.items():
-            assert count == sum(value for (name, _), value in frame.counts.items() if name == resource)
-        assert cycles == max(cycle for cycle, slot in frame.table.items() if slot) + 1
+        for slot in partition.reservations.table.values():
+            for macro in slot:
+                recount[macro] = recount.get(macro, 0) + 1
+        for macro, count in recount.items():
+            assert count == sum(value for (_, name, _), value in partition.reservations.counts.items() if name == macro)
 
         if n == 10:
-            assert cycles <= schedule.TARGET_CYCLES, cycles
+            assert partition.interval(1) <= schedule.TARGET_CYCLES, partition.interval(1)
+            assert partition.latency(0) <= schedule.TARGET_CYCLES, partition.latency(0)
+
+
+def test_double_booking_is_caught():
+    reservations = schedule.Reservations()
+    reservations.book(5, schedule.SUM_MEMORY, "spine reads", "read", 0, 0)
+    try:
+        reservations.book(5, schedule.SUM_MEMORY, "subtree half writes", "write", 4, 0)
+    except schedule.DoubleBooking:
+        return
+    raise AssertionError("second access in one cycle accepted")
 
 
 # Runner and fault injection
@@ -185,7 +245,7 @@ def sabotage(name):
     elif name == "quantisation":
         model.ListDecoder.channel = staticmethod(lambda llrs: np.clip(np.asarray(llrs, dtype=np.int64), -3, 3))
     elif name == "schedule":
-        schedule.FrameSchedule._node_slots_free = lambda self, start, root: True
+        schedule.MetricSort.clone = property(lambda self: self.pipeline[1])
     else:
         raise ValueError(name)
 
