@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Every check must fail on its bad input in tests/cases/checks
+set -uo pipefail
+
+root="$(cd "$(dirname "$0")/.." && pwd)"
+cd "$root"
+cases=tests/cases/checks
+work=build/checks/failures
+mkdir -p "$work"
+missed=0
+
+expect_failure() {
+    local name="$1"
+    shift
+    if "$@" >"$work/$name.log" 2>&1; then
+        echo "NOT CAUGHT  $name (log $work/$name.log)"
+        missed=1
+    else
+        echo "caught      $name: $(grep -E 'FAIL' "$work/$name.log" | tail -1)"
+    fi
+}
+
+expect_pass() {
+    local name="$1"
+    shift
+    if "$@" >"$work/$name.log" 2>&1; then
+        echo "passed      $name"
+    else
+        echo "FAILED      $name, a good input (log $work/$name.log)"
+        missed=1
+    fi
+}
+
+# good inputs pass, so a failure below comes from the fault
+expect_pass scan_good python3 scripts/scan_shift.py --top scan_chains --work "$work/scan_good" "$cases/scan_chains_good.v"
+expect_pass power_good python3 scripts/power_ratios.py --top power_small --sdc "$cases/power_small.sdc" \
+    --scope power_small --work "$work/power_good" --idle "$cases/power_quiet.vcd" \
+    --partial "$cases/power_quiet.vcd" --full "$cases/power_busy.vcd" "$cases/power_small.v"
+
+# reset removed from the partition's frame input
+sed -f "$cases/xprop_reset_removed.sed" rtl/part/part_frame_input.sv >"$work/part_frame_input.sv"
+if cmp -s rtl/part/part_frame_input.sv "$work/part_frame_input.sv"; then
+    echo "NOT CAUGHT  xprop: the edit found no reset to remove"
+    missed=1
+else
+    expect_failure xprop scripts/xprop_reset.sh polar_part --replace "$work/part_frame_input.sv" --work "$work/xprop"
+fi
+
+expect_failure clock_gating python3 scripts/clock_gating.py --top ungated_flops "$cases/ungated_flops.v"
+expect_failure vt_mix python3 scripts/vt_mix.py "$cases/slvt_heavy.def"
+expect_failure scan_stuck python3 scripts/scan_shift.py --top scan_chains --work "$work/scan_stuck" "$cases/scan_chains_stuck.v"
+expect_failure scan_empty python3 scripts/scan_shift.py --top scan_chains --work "$work/scan_empty" "$cases/scan_chains_empty.v"
+expect_failure power python3 scripts/power_ratios.py --top power_small --sdc "$cases/power_small.sdc" \
+    --scope power_small --work "$work/power" --idle "$cases/power_busy.vcd" \
+    --partial "$cases/power_quiet.vcd" --full "$cases/power_quiet.vcd" "$cases/power_small.v"
+
+if [ $missed -ne 0 ]; then
+    echo "CHECK FAILURES: a check passed a bad input or failed a good one"
+    exit 1
+fi
+echo "CHECK FAILURES: every check caught its bad input"
