@@ -1,8 +1,9 @@
 // Path metrics and the sort-and-prune of an information leaf. Each path offers
 // two candidates, and the best LIST_SIZE by (invalid, metric, candidate index)
-// become the new logical paths in order, after three registered steps:
-// candidate metrics, pairwise comparisons, then ranks and survivors. A frozen
-// leaf updates and normalises the metrics in one cycle.
+// become the new logical paths in order, after three registered steps: the
+// pairwise order of the candidates, then their ranks and normalised metrics,
+// then the survivors. A frozen leaf updates and normalises the metrics in one
+// cycle from the same pairwise differences.
 module part_metric_sort #(
     parameter int LIST_SIZE = 8
 ) (
@@ -36,25 +37,37 @@ module part_metric_sort #(
         end
     end
 
-    // frozen leaf: every path takes bit 0
-    logic [10:0] frozen_total [LIST_SIZE];
-    logic [11:0] frozen_gap [LIST_SIZE][LIST_SIZE];
-    logic        lowest [LIST_SIZE];
-    logic [11:0] frozen_offset [LIST_SIZE];
+    // candidate metrics, candidate 2*path + value
+    logic [10:0] penalty [CANDIDATES];
+    logic [10:0] total [CANDIDATES];
+    logic        total_valid [CANDIDATES];
 
     always_comb begin
         for (int path = 0; path < LIST_SIZE; path++) begin
-            frozen_total[path] = 11'(path_metric[path]) + (hard_bit[path] ? 11'(magnitude[path]) : 11'd0);
+            for (int value = 0; value < 2; value++) begin
+                penalty[2*path+value]     = (value[0] != hard_bit[path]) ? 11'(magnitude[path]) : 11'd0;
+                total[2*path+value]       = 11'(path_metric[path]) + penalty[2*path+value];
+                total_valid[2*path+value] = path_valid[path];
+            end
         end
     end
 
-    // The one-cycle loop is kept shallow: every difference between two totals
-    // is formed in parallel, its sign orders the pair, and the difference to
-    // the lowest valid total (first on a tie) is the normalised metric.
+    // Every difference between two candidate metrics is a single four-operand
+    // sum of the registered metrics and penalties, so no carry chain waits for
+    // another. A sign orders a pair, and the differences to the lowest valid
+    // total are the normalised metrics of a frozen leaf.
+    function automatic logic [11:0] difference(input int first, input int second);
+        return 12'(path_metric[first / 2]) + 12'(penalty[first]) - 12'(path_metric[second / 2]) - 12'(penalty[second]);
+    endfunction
+
+    logic [11:0] frozen_gap [LIST_SIZE][LIST_SIZE];
+    logic        lowest [LIST_SIZE];
+    logic [9:0]  frozen_offset [LIST_SIZE];
+
     always_comb begin
         for (int path = 0; path < LIST_SIZE; path++) begin
             for (int other = 0; other < LIST_SIZE; other++) begin
-                frozen_gap[path][other] = {1'b0, frozen_total[path]} - {1'b0, frozen_total[other]};
+                frozen_gap[path][other] = (path == other) ? 12'd0 : difference(2 * path, 2 * other);
             end
         end
         for (int path = 0; path < LIST_SIZE; path++) begin
@@ -63,23 +76,40 @@ module part_metric_sort #(
                 if (other < path && path_valid[other] && !frozen_gap[path][other][11]) begin
                     lowest[path] = 1'b0;
                 end
-                if (other > path && path_valid[other] && !frozen_gap[path][other][11] && frozen_gap[path][other] != '0) begin
+                if (other > path && path_valid[other] && frozen_gap[other][path][11]) begin
                     lowest[path] = 1'b0;
                 end
             end
         end
+        // each difference is saturated before the pick, off the sign path
         for (int path = 0; path < LIST_SIZE; path++) begin
             frozen_offset[path] = '0;
             for (int other = 0; other < LIST_SIZE; other++) begin
-                frozen_offset[path] |= lowest[other] ? frozen_gap[path][other] : 12'd0;
+                if (lowest[other]) begin
+                    frozen_offset[path] |= frozen_gap[path][other][10] ? 10'd1023 : frozen_gap[path][other][9:0];
+                end
             end
         end
     end
 
-    // step 1: candidate metrics
+    // pair_order[low][high] is set when candidate high has the lower metric
+    logic [11:0] pair_difference [CANDIDATES][CANDIDATES];
+    logic        pair_order [CANDIDATES][CANDIDATES];
+
+    always_comb begin
+        for (int low = 0; low < CANDIDATES; low++) begin
+            for (int high = 0; high < CANDIDATES; high++) begin
+                pair_difference[low][high] = (high > low) ? difference(high, low) : 12'd0;
+                pair_order[low][high]      = pair_difference[low][high][11];
+            end
+        end
+    end
+
+    // step 1: candidate metrics and pairwise order, ties to the lower index
     logic        candidate_stage;
     logic [10:0] candidate_metric [CANDIDATES];
     logic        candidate_valid [CANDIDATES];
+    logic        ahead [CANDIDATES][CANDIDATES];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -91,19 +121,56 @@ module part_metric_sort #(
 
     always_ff @(posedge clk) begin
         if (decide_info) begin
-            for (int path = 0; path < LIST_SIZE; path++) begin
-                for (int value = 0; value < 2; value++) begin
-                    candidate_metric[2*path+value] <= 11'(path_metric[path])
-                        + ((value[0] != hard_bit[path]) ? 11'(magnitude[path]) : 11'd0);
-                    candidate_valid[2*path+value] <= path_valid[path];
+            for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+                candidate_metric[candidate] <= total[candidate];
+                candidate_valid[candidate]  <= total_valid[candidate];
+            end
+            for (int low = 0; low < CANDIDATES; low++) begin
+                for (int high = 0; high < CANDIDATES; high++) begin
+                    if (high > low) begin
+                        if (total_valid[low] != total_valid[high]) begin
+                            ahead[low][high] <= total_valid[low];
+                        end else begin
+                            ahead[low][high] <= !pair_order[low][high];
+                        end
+                    end
                 end
             end
         end
     end
 
-    // step 2: pairwise order, ties to the lower candidate index
+    // step 2: ranks, and every metric less the lowest valid one
+    logic [4:0]  rank [CANDIDATES];
+    logic        first [CANDIDATES];
+    logic [10:0] lowest_metric;
+    logic [10:0] candidate_gap [CANDIDATES];
     logic        compare_stage;
-    logic        ahead [CANDIDATES][CANDIDATES];
+    logic        chosen [LIST_SIZE][CANDIDATES];
+    logic [9:0]  candidate_offset [CANDIDATES];
+
+    always_comb begin
+        for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+            rank[candidate]  = '0;
+            first[candidate] = 1'b1;
+            for (int other = 0; other < CANDIDATES; other++) begin
+                if (other < candidate && ahead[other][candidate]) begin
+                    rank[candidate] += 5'd1;
+                    first[candidate] = 1'b0;
+                end
+                if (other > candidate && !ahead[candidate][other]) begin
+                    rank[candidate] += 5'd1;
+                    first[candidate] = 1'b0;
+                end
+            end
+        end
+        lowest_metric = '0;
+        for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+            lowest_metric |= first[candidate] ? candidate_metric[candidate] : 11'd0;
+        end
+        for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+            candidate_gap[candidate] = candidate_metric[candidate] - lowest_metric;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -115,39 +182,22 @@ module part_metric_sort #(
 
     always_ff @(posedge clk) begin
         if (candidate_stage) begin
-            for (int low = 0; low < CANDIDATES; low++) begin
-                for (int high = 0; high < CANDIDATES; high++) begin
-                    if (high > low) begin
-                        ahead[low][high] <= !({~candidate_valid[high], candidate_metric[high]}
-                                              < {~candidate_valid[low], candidate_metric[low]});
-                    end
+            for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+                for (int slot = 0; slot < LIST_SIZE; slot++) begin
+                    chosen[slot][candidate] <= (rank[candidate] == 5'(slot));
                 end
+                candidate_offset[candidate] <= candidate_gap[candidate][10] ? 10'd1023 : candidate_gap[candidate][9:0];
             end
         end
     end
 
-    // step 3: ranks and survivors (the candidate registers hold until the next
+    // step 3: survivors (the candidate registers hold until the next
     // information leaf, so the survivors are picked from them directly)
-    logic [4:0]  rank [CANDIDATES];
     logic        select_stage;
     logic [2:0]  survivor_parent [LIST_SIZE];
     logic        survivor_bit [LIST_SIZE];
-    logic [10:0] survivor_metric [LIST_SIZE];
+    logic [9:0]  survivor_offset [LIST_SIZE];
     logic        survivor_valid [LIST_SIZE];
-
-    always_comb begin
-        for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-            rank[candidate] = '0;
-            for (int other = 0; other < CANDIDATES; other++) begin
-                if (other < candidate && ahead[other][candidate]) begin
-                    rank[candidate] += 5'd1;
-                end
-                if (other > candidate && !ahead[candidate][other]) begin
-                    rank[candidate] += 5'd1;
-                end
-            end
-        end
-    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -160,20 +210,20 @@ module part_metric_sort #(
     // exactly one candidate holds each rank, so the survivors are OR-ed together
     logic [2:0]  picked_parent [LIST_SIZE];
     logic        picked_bit [LIST_SIZE];
-    logic [10:0] picked_metric [LIST_SIZE];
+    logic [9:0]  picked_offset [LIST_SIZE];
     logic        picked_valid [LIST_SIZE];
 
     always_comb begin
         for (int slot = 0; slot < LIST_SIZE; slot++) begin
             picked_parent[slot] = '0;
             picked_bit[slot]    = 1'b0;
-            picked_metric[slot] = '0;
+            picked_offset[slot] = '0;
             picked_valid[slot]  = 1'b0;
             for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-                if (rank[candidate] == 5'(slot)) begin
+                if (chosen[slot][candidate]) begin
                     picked_parent[slot] |= 3'(candidate / 2);
                     picked_bit[slot]    |= candidate[0];
-                    picked_metric[slot] |= candidate_metric[candidate];
+                    picked_offset[slot] |= candidate_offset[candidate];
                     picked_valid[slot]  |= candidate_valid[candidate];
                 end
             end
@@ -185,7 +235,7 @@ module part_metric_sort #(
             for (int slot = 0; slot < LIST_SIZE; slot++) begin
                 survivor_parent[slot] <= picked_parent[slot];
                 survivor_bit[slot]    <= picked_bit[slot];
-                survivor_metric[slot] <= picked_metric[slot];
+                survivor_offset[slot] <= picked_offset[slot];
                 survivor_valid[slot]  <= picked_valid[slot];
             end
         end
@@ -203,14 +253,6 @@ module part_metric_sort #(
         end
     end
 
-    logic [10:0] survivor_offset [LIST_SIZE];
-
-    always_comb begin
-        for (int slot = 0; slot < LIST_SIZE; slot++) begin
-            survivor_offset[slot] = survivor_metric[slot] - survivor_metric[0];
-        end
-    end
-
     always_ff @(posedge clk) begin
         if (!rst_n || frame_start) begin
             for (int path = 0; path < LIST_SIZE; path++) begin
@@ -220,23 +262,11 @@ module part_metric_sort #(
         end else if (select_stage) begin
             for (int slot = 0; slot < LIST_SIZE; slot++) begin
                 path_valid[slot] <= survivor_valid[slot];
-                if (!survivor_valid[slot]) begin
-                    path_metric[slot] <= '0;
-                end else if (survivor_offset[slot][10]) begin
-                    path_metric[slot] <= 10'd1023;
-                end else begin
-                    path_metric[slot] <= survivor_offset[slot][9:0];
-                end
+                path_metric[slot] <= survivor_valid[slot] ? survivor_offset[slot] : 10'd0;
             end
         end else if (decide_frozen) begin
             for (int path = 0; path < LIST_SIZE; path++) begin
-                if (!path_valid[path]) begin
-                    path_metric[path] <= '0;
-                end else if (frozen_offset[path][10]) begin
-                    path_metric[path] <= 10'd1023;
-                end else begin
-                    path_metric[path] <= frozen_offset[path][9:0];
-                end
+                path_metric[path] <= path_valid[path] ? frozen_offset[path] : 10'd0;
             end
         end
     end

@@ -12,14 +12,16 @@ module part_min_sum_pe (
     logic       second_sign;
     logic [6:0] first_magnitude;
     logic [6:0] second_magnitude;
+    logic [7:0] second_less_first;
+    logic [7:0] first_less_second;
     logic       second_larger;
-    logic [6:0] larger;
     logic [6:0] smaller;
     logic [7:0] sum;
     logic [6:0] difference;
     logic       same_sign;
     logic [6:0] saturated;
     logic [6:0] magnitude;
+    logic       magnitude_zero;
     logic       sign;
 
     assign first_sign       = first[7] ^ (is_g & partial_sum);
@@ -27,13 +29,15 @@ module part_min_sum_pe (
     assign first_magnitude  = first[6:0];
     assign second_magnitude = second[6:0];
 
-    // one comparison serves f (minimum) and g (which magnitude wins)
-    assign second_larger = (second_magnitude >= first_magnitude);
-    assign larger        = second_larger ? second_magnitude : first_magnitude;
-    assign smaller       = second_larger ? first_magnitude : second_magnitude;
-    assign sum           = {1'b0, first_magnitude} + {1'b0, second_magnitude};
-    assign difference    = larger - smaller;
-    assign same_sign     = (first_sign == second_sign);
+    // Both differences are formed alongside the sum, and the sign of one picks
+    // the result, so no subtraction waits for the comparison.
+    assign second_less_first = {1'b0, first_magnitude} - {1'b0, second_magnitude};
+    assign first_less_second = {1'b0, second_magnitude} - {1'b0, first_magnitude};
+    assign second_larger     = !first_less_second[7];
+    assign smaller           = second_larger ? first_magnitude : second_magnitude;
+    assign sum               = {1'b0, first_magnitude} + {1'b0, second_magnitude};
+    assign difference        = second_larger ? first_less_second[6:0] : second_less_first[6:0];
+    assign same_sign         = (first_sign == second_sign);
 
     assign saturated = sum[7] ? 7'd127 : sum[6:0];
 
@@ -42,6 +46,17 @@ module part_min_sum_pe (
     assign sign      = !is_g ? (first_sign ^ second_sign)
                              : (same_sign ? second_sign : (second_larger ? second_sign : first_sign));
 
-    assign result = {sign && (magnitude != 7'd0), magnitude};
+    // zero result, found from the operands in parallel with the magnitude
+    always_comb begin
+        if (!is_g) begin
+            magnitude_zero = (first_magnitude == 7'd0) || (second_magnitude == 7'd0);
+        end else if (same_sign) begin
+            magnitude_zero = (first_magnitude == 7'd0) && (second_magnitude == 7'd0);
+        end else begin
+            magnitude_zero = (first_magnitude == second_magnitude);
+        end
+    end
+
+    assign result = {sign && !magnitude_zero, magnitude};
 
 endmodule

@@ -44,8 +44,9 @@ module part_soft_output #(
     logic [6:0] beat;
     logic       valid [LIST_SIZE];
     logic [9:0] metric [LIST_SIZE];
-    logic [2:0] best;
-    logic [6:0] gap [LIST_SIZE];
+    logic       best_select [LIST_SIZE];
+    logic [7:0] positive_gap [LIST_SIZE];
+    logic [7:0] negative_gap [LIST_SIZE];
     logic [31:0] low_half;
     logic       last_beat;
 
@@ -76,28 +77,52 @@ module part_soft_output #(
         end
     end
 
-    // four soft values from one codeword word, each through a three-level minimum
+    // closer[path][other] is set when other's gap is below path's, or equal
+    // with the lower index, so exactly one disagreeing path is the closest
+    logic closer [LIST_SIZE][LIST_SIZE];
+
+    // Four soft values from one codeword word. The gaps stay fixed for the
+    // whole readout, so their order is taken once at setup, and a beat only
+    // picks the closest disagreeing path instead of running a minimum tree.
     function automatic logic [31:0] soft_values(input logic [31:0] word);
-        logic [31:0] values;
-        logic        hard;
-        logic [6:0]  level [8];
+        logic [31:0]         values;
+        logic                hard;
+        logic [LIST_SIZE-1:0] disagree;
+        logic                winner;
+        logic [7:0]          value;
         for (int position = 0; position < 4; position++) begin
-            hard = word[8*position + 32'(best)];
-            for (int path = 0; path < 8; path++) begin
-                level[path] = 7'd127;
-                if (path < LIST_SIZE && valid[path] && word[8*position + path] != hard) begin
-                    level[path] = gap[path];
-                end
+            hard = 1'b0;
+            for (int path = 0; path < LIST_SIZE; path++) begin
+                hard |= best_select[path] & word[8*position + path];
             end
-            for (int width = 4; width >= 1; width = width / 2) begin
-                for (int index = 0; index < width; index++) begin
-                    level[index] = (level[2*index+1] < level[2*index]) ? level[2*index+1] : level[2*index];
-                end
+            for (int path = 0; path < LIST_SIZE; path++) begin
+                disagree[path] = valid[path] & (word[8*position + path] ^ hard);
             end
-            values[8*position +: 8] = hard ? 8'(-{1'b0, level[0]}) : {1'b0, level[0]};
+            value = '0;
+            for (int path = 0; path < LIST_SIZE; path++) begin
+                winner = disagree[path];
+                for (int other = 0; other < LIST_SIZE; other++) begin
+                    if (other != path && closer[path][other] && disagree[other]) begin
+                        winner = 1'b0;
+                    end
+                end
+                value |= winner ? (hard ? negative_gap[path] : positive_gap[path]) : 8'd0;
+            end
+            if (disagree == '0) begin
+                value = hard ? 8'(-8'sd127) : 8'd127;
+            end
+            values[8*position +: 8] = value;
         end
         return values;
     endfunction
+
+    logic [6:0] setup_gap [LIST_SIZE];
+
+    always_comb begin
+        for (int path = 0; path < LIST_SIZE; path++) begin
+            setup_gap[path] = (metric[path] > 10'd127) ? 7'd127 : metric[path][6:0];
+        end
+    end
 
     logic [31:0] codeword_word;
     logic [31:0] soft_word;
@@ -153,9 +178,14 @@ module part_soft_output #(
             end
         end
         if (state == SETUP) begin
-            best <= best_path;
             for (int path = 0; path < LIST_SIZE; path++) begin
-                gap[path] <= (metric[path] > 10'd127) ? 7'd127 : metric[path][6:0];
+                best_select[path]  <= (best_path == 3'(path));
+                positive_gap[path] <= {1'b0, setup_gap[path]};
+                negative_gap[path] <= 8'(-{1'b0, setup_gap[path]});
+                for (int other = 0; other < LIST_SIZE; other++) begin
+                    closer[path][other] <= (setup_gap[other] < setup_gap[path])
+                                        || (setup_gap[other] == setup_gap[path] && other < path);
+                end
             end
         end
         if (state == READ_HIGH || state == LAND) begin
