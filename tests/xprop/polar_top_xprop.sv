@@ -6,7 +6,7 @@ module polar_top_xprop;
     localparam real CLOCK_PERIOD = 1.176;
     localparam real REG_CLOCK_PERIOD = 10.0;
     localparam real TCK_PERIOD = 20.0;
-    localparam int RESET_CYCLES = 16;
+    localparam int RESET_CYCLES = 64;
     localparam int REG_RESET_CYCLES = 4;
     localparam int CHECK_CYCLES = 600;
 
