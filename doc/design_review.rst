@@ -2,41 +2,56 @@ Design review
 =============
 
 The plan was reviewed against the requirements by readers who had no part in it,
-working concrete cases through it. DR1 to DR7 came from that review and DR8 to
-DR10 from a later reading of the plan and the requirements. The plan was changed
-as stated in each row, and the last column names the test or run that covers the
-fix. Whether that test passes is recorded with the runs, not here.
+working concrete cases through it. DR1 to DR7 came from that review, DR8 to
+DR10 from a later reading of the plan and the requirements, and DR11 from the
+four-state reset run of the top. The plan was changed as stated in each row.
+The last two columns name the test or run that covers the fix, with its bench
+run names as in ``designs/polar_part.json`` and ``designs/polar_top.json``, and
+what it gave.
+
+Both benches were run with ``signoff run signoff/polar_part.toml --only
+design,bench`` and ``signoff run signoff/polar_top.toml --only design,bench``
+at six paths, and every run passed: 11 in the partition bench and 12 in the top
+bench. The partition bench passed all 11 again after its sort, soft-output and
+processing-element paths were shortened. The top bench has not been run since
+that change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 5 25 7 23 22 18
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Test or run
+     - Outcome
    * - DR1
      - N = 1024, K = 512, two information bits in a row. The loop table had six
        cycles and the next leaf's g needed one more, so an information leaf cost
        seven cycles against five budgeted, and a frame 7,768 to 8,280 cycles.
      - high
-     - Five-cycle loop with the macro read going through the crossbar straight
-       into the processing element registers. At a left leaf the free elements
-       form the sibling's LLR for both bit values, selected in cycle 4.
-     - Assertion on every information leaf that the loop takes at most six
-       cycles. The model's count for the worst mask, and ``FIGURE
-       frame_cycles`` from partition bench run ``workload``.
+     - Five-cycle loop with the read issued in the clone cycle and its data
+       going through the crossbar straight into the processing element
+       registers. At a left leaf the free elements form the sibling's LLR for
+       both bit values, selected at the clone.
+     - Loop check of ``python3 model/schedule.py``. Sequencer assertion in
+       every bench run. ``FIGURE frame_cycles`` of partition run ``workload``.
+     - Loop of five cycles, and no assertion fired. ``frame_cycles`` 7,038.
+       The assertion allows one cycle more than the limit.
    * - DR2
      - The g after u(255) needs the left subtree's combined partial sums, all
        depending on u(255), plus stored halves: 127 port cycles against 96.
        About 510 cycles per frame were not budgeted.
      - high
-     - The model counts every port cycle of every macro, and the partial-sum
-       organization (registers for low stages, codeword memory as a second bank
-       while free) is chosen there to meet 7,600.
-     - Port-cycle report of ``python3 model/schedule.py`` for the worst mask,
-       and ``frame_cycles`` in partition bench run ``workload``.
+     - The model counts every port cycle of every macro. Stored halves sit in
+       stage regions of the partial-sum memory, the walk reads each once in
+       bit-reversed order and writes both words back during the g, and the
+       codeword pass overlaps the next frame's first descent.
+     - Port-cycle report of ``python3 model/schedule.py`` for twelve masks.
+       ``frame_cycles`` of partition run ``workload``.
+     - 7,038 cycles for every mask, 290 of them g stalls on the partial-sum
+       port. ``frame_cycles`` 7,038.
    * - DR3
      - A passing-bus beat followed by ``pass_in_valid`` low. The gate closes with
        the valid flop still 1, so the next stage reloads the beat every cycle. In
@@ -44,9 +59,10 @@ fix. Whether that test passes is recorded with the runs, not here.
      - high
      - Valid flops on the free clock with a synchronous reset. Only the data
        flops are gated, by the valid entering their stage.
-     - Top bench run with single beats, gaps and bursts, checking that
-       ``pass_out`` equals ``pass_in`` two cycles later and never repeats. The
-       four-state run after reset.
+     - Top run ``passbus`` (single beats, gaps, bursts and a reset, checked two
+       cycles later). ``scripts/xprop_reset.sh polar_top``.
+     - ``passbus`` passes, and the top bench fails with the gating fault put
+       back. Four-state run passes (DR11).
    * - DR4
      - Frames 1 to 16 fill a 16-entry order FIFO, a short frame finishes and
        returns its credit, and frame 17 is dispatched into a full FIFO. Results
@@ -54,8 +70,10 @@ fix. Whether that test passes is recorded with the runs, not here.
      - high
      - 32 entries, since eight partitions hold up to four frames each, and
        ``llr_tready`` held low before a descriptor while the FIFO is full.
-     - Top bench run mixing N = 1024 and N = 64 frames with ``soft_tready`` low
-       for longer than a decode, checking order, tags and that no frame is lost.
+     - Top run ``order``: 40 frames of the mixed set with ``soft_tready`` held low
+       for longer than a decode, checking order, tags, the full flag and that
+       no frame is lost.
+     - Passes.
    * - DR5
      - ``trst_n`` held low with ``tck`` parked, then ``rst_n`` pulsed. TAP state,
        IR, SIBs and ``run`` keep their power-up values, so
@@ -64,18 +82,21 @@ fix. Whether that test passes is recorded with the runs, not here.
      - high
      - The unscanned ``tck`` registers reset asynchronously from ``trst_n``,
        which is asserted at power-up with ``rst_n``.
-     - Four-state run with ``tck`` parked. Top bench run that resets the TAP
-       alone in mid-traffic and checks that decoding is undisturbed.
+     - ``scripts/xprop_reset.sh polar_part`` and ``polar_top``, with ``tck``
+       parked. Top run ``resets`` (``trst_n`` alone in mid-traffic). Partition
+       run ``ijtag_reset``.
+     - Partition four-state run passes on RTL and netlist (416 samples, none
+       unknown). Top as in DR11. Both bench runs pass.
    * - DR6
      - The flag of u(600) is in channel word 75, but flags were read only at the
        root. A buffer released once its LLRs were used would be overwritten by
        the next frame while its flags are still needed.
      - medium
      - Flags are read eight at a time into a flag register in idle buffer
-       cycles, and the buffer is released only after the last leaf.
-     - Partition bench run ``early_load``, in which the next frame loads as
-       early as the partition allows, with masks whose upper halves differ
-       between frames.
+       cycles, and the buffer is released only at the end of the last leaf.
+     - Partition run ``early_load``: the next frame loads as early as the
+       partition allows, with masks whose upper halves differ between frames.
+     - Passes.
    * - DR7
      - Reset release drops the "in reset" term of a partition's clock gate, so
        the partition stays in reset until the dispatcher first opens the gate,
@@ -84,8 +105,9 @@ fix. Whether that test passes is recorded with the runs, not here.
      - medium
      - ``clock_request`` resets to 1, so the partition keeps its clock through
        the release until it is idle.
-     - Top bench run that releases ``rst_n`` and sends a frame to every
-       partition from the first cycle that ``llr_tready`` allows.
+     - Top run ``reset_release`` (a frame to every partition from the first
+       cycle that ``llr_tready`` allows). Partition run ``clock_request``.
+     - Both pass.
    * - DR8
      - ``reg_rst_n`` falls just before a ``reg_clk`` edge. With asynchronous
        assertion the reset reaches some address and data flops of a write before
@@ -95,8 +117,9 @@ fix. Whether that test passes is recorded with the runs, not here.
      - Every reset synchroniser of scanned logic asserts and releases
        synchronously (two plain flops, timed). The flops holding a request's
        address, data and write bit have no reset.
-     - Top bench runs ``regport`` and ``resets``, with ``reg_rst_n`` in the
-       middle of an access.
+     - Top run ``regport`` (``reg_rst_n`` in each cycle of a write) and
+       ``resets`` (``rst_n`` in each cycle of a write).
+     - Both pass.
    * - DR9
      - ``rst_n`` alone during a BIST gives the dispatcher its credits back while
        ``run`` is still 1, and the BIST restarts over frames being loaded. A
@@ -104,17 +127,34 @@ fix. Whether that test passes is recorded with the runs, not here.
      - high
      - A BIST starts on a rising edge of the synchronised ``run``, whose edge
        detector resets to "already seen", and only when the partition holds no
-       frame or unread result. ``frame_in_ready`` is low while a BIST is pending
-       or running.
-     - Partition bench run ``bist_reset`` and top bench run ``bist_reset``.
+       frame or unread result. ``frame_in_ready`` is held low before a
+       descriptor while a BIST is pending or running.
+     - Partition runs ``bist`` (``run`` set during a frame load) and
+       ``bist_reset``. Top run ``bist_reset``.
+     - All pass.
    * - DR10
      - A release synchroniser on ``trst_n`` holds the TAP in Test-Logic-Reset
        for two more edges, so it misses the first two TMS values.
      - medium
      - The TAP's asynchronous resets come straight from ``trst_n``, and TMS must
        be high while ``trst_n`` is released.
-     - Top bench run ``tap_bist``, with a TMS sequence that starts at the first
-       ``tck`` edge.
+     - Top runs ``tap_bist`` and ``resets``, with a TMS sequence that moves to
+       Run-Test/Idle on the first ``tck`` edge after the release.
+     - Both pass.
+   * - DR11
+     - Power-up with ``rst_n`` and ``reg_rst_n`` asserted together at 16
+       ``clk`` and 4 ``reg_clk`` cycles. The core leaves reset before the
+       register port's request flop is cleared and performs its unknown
+       power-up value as a write, so ``dispatch_enable`` and
+       ``partition_enable`` go unknown.
+     - high
+     - The minimum length of ``rst_n`` becomes 64 ``clk`` cycles (75 ns), which
+       covers ``reg_rst_n``'s synchroniser and four ``reg_clk`` cycles.
+     - ``scripts/xprop_reset.sh polar_top``, both resets from power-up at
+       their minimum lengths, ``tck`` parked and ``trst_n`` low.
+     - Failed at 16 cycles (every one of 616 samples unknown). Passes at 64
+       (616 samples, none unknown). The top bench still holds ``rst_n`` for 16
+       cycles, so it does not cover this case.
 
 The review did not check the passing-bus leg timing or the power ratios in
 figures, for lack of cell data. Both are measured at placement and in the first

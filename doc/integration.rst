@@ -1,8 +1,8 @@
 Chip integration
 ================
 
-``polar_top`` is a hardened block of 564 x 298 um that decodes polar codewords
-for the MIMO detector and carries the detector's 512-bit passing bus to the
+``polar_top`` is a hardened block that decodes polar codewords for the MIMO
+detector and carries the detector's 512-bit passing bus to the
 channel estimator. It sits beside the detector on its west side and next to the
 channel estimator on its east side. These notes cover what the chip has to
 provide and what it gets. Ports and their behaviour are in the interface
@@ -47,11 +47,15 @@ asserted and released at any time, but ``clk`` and ``reg_clk`` must run while
 they are low. ``trst_n`` acts asynchronously and needs no ``tck``.
 
 At power-up the chip asserts all three resets together, with ``clk`` and
-``reg_clk`` running, and holds ``test_mode`` and ``scan_en`` at 0. ``trst_n``
-must be asserted at power-up even if the TAP is never used, because the BIST
-``run`` bits, and with them ``bist_clock_request``, start from it.
+``reg_clk`` running, and holds ``test_mode`` and ``scan_en`` at 0. ``rst_n``
+must then stay low for at least 64 ``clk`` cycles (75 ns) after ``reg_rst_n``
+was asserted. The register port's request flop powers up unknown and is only
+cleared by ``reg_rst_n``, and a core that leaves reset before that performs the
+flop's value as a register write. ``trst_n`` must be asserted at power-up even
+if the TAP is never used, because the BIST ``run`` bits, and with them
+``bist_clock_request``, start from it.
 
-The resets may then be released in any order. A register access made before the
+Beyond that rule the resets may be released in any order. A register access made before the
 core has left reset waits and completes after it. ``llr_tready`` rises once the
 core is out of reset and can take a frame.
 
@@ -114,8 +118,9 @@ Power grid
 The block has one supply pair, VDD and VSS, at 0.7 V typical. The top grid has
 M7 straps over the partitions down to their M6 power pins and wide M8 and M9
 straps across the whole block. The chip feeds the M9 straps from bumps on a
-50 um pitch over the block, alternating VDD and VSS, which gives about 66 bump
-sites on the 564 x 298 um die.
+50 um pitch over the block, alternating VDD and VSS. At the plan's outline of
+564 x 298 um that gives about 66 bump sites. The outline is fixed with the
+partition's.
 
 The block's static drop budget (specification, IR drop shares) runs from the
 bumps down to its cells. The chip's own drop above the bumps is not part of it.

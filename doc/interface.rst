@@ -194,9 +194,12 @@ holds ``scan_en``, ``test_mode`` and ``scan_in`` at 0.
 Partition ports
 ---------------
 
-The partition has one parameter, ``LIST_SIZE`` (8 as built, 6 to 8 allowed).
-Every ``clk`` port is registered inside the partition, and the top registers its
-side as well. The IJTAG ports are used directly on ``tck``.
+The partition has one parameter, ``LIST_SIZE`` (6 as built, 6 to 8 allowed).
+Every ``clk`` output comes from a flop, and ``frame_in_data`` lands in flops.
+``frame_in_valid`` and ``result_ready`` pass through the handshake logic
+before their first flop, and ``frame_in_last`` is not used, because the
+partition counts the channel words from n. The IJTAG ports are used directly on
+``tck``.
 
 .. list-table:: polar_part ports
    :header-rows: 1
@@ -236,7 +239,7 @@ side as well. The IJTAG ports are used directly on ``tck``.
      - in
      - 1
      - ``clk``
-     - last channel word of a frame
+     - last channel word of a frame, not used by the partition
    * - ``buffer_release``
      - out
      - 1
@@ -363,8 +366,10 @@ LLR of coded bit 600 is byte 0 of LLR beat 75.
 
 The number of beats follows from n alone. A descriptor whose n lies outside 6 to
 10 is dropped by itself, ERROR.descriptor is set, and the next beat is taken as
-a descriptor. A missing ``llr_tlast`` on the last LLR beat, or one on any other
-beat, sets ERROR.tlast and changes nothing else.
+a descriptor. ERROR.tlast is set by every accepted beat whose ``llr_tlast``
+differs from "this is the last LLR beat of a frame", a dropped descriptor
+included, and nothing else changes. FRAMES_IN counts only descriptors with a
+valid n.
 
 Before each descriptor ``llr_tready`` is low while any of these holds, whatever
 the descriptor contains:
@@ -402,20 +407,25 @@ but belong to different vectors (u and x).
 ``frame_in_ready`` is low before a descriptor while no channel buffer is free or
 while a BIST is pending or running, and low in reset. Once a descriptor has been
 accepted it stays high outside reset until the frame's last word, so a frame
-always loads in full at one word per cycle.
+always loads in full at one word per cycle, and a BIST requested during the
+load waits for it.
 
-``buffer_release`` pulses for one cycle once for each frame, after the last leaf
-of that frame has taken its frozen flag and the root no longer needs its LLRs.
+``buffer_release`` pulses for one cycle once for each frame, at the end of its
+last leaf, when the buffer's LLRs and frozen flags are no longer needed.
 
 A result is N/8 beats on ``result_data`` in the same layout as the soft output
 stream, with ``result_last`` on the last beat. Results leave in the order frames
-arrived. They carry no tag, because the top's order FIFO keeps {partition, tag,
-n} for each frame.
+arrived. They carry no tag, because the top's order FIFO keeps {partition, tag}
+for each frame, and the top ends a result at the beat with ``result_last``. One
+beat is offered at most every five cycles.
 
-``clock_request`` is high while the partition holds a frame in a buffer,
-decodes, holds a result not fully read, or has a BIST pending or running, and
-while it leaves reset. It resets to 1 and falls at most 8 cycles after the
-partition becomes idle.
+``clock_request`` is 1 in reset and while the partition is loading a frame,
+holds a frame in a buffer, decodes, runs a codeword pass, holds a result not
+fully read, or has a BIST pending or running. It resets to 1 and falls one edge
+after the partition has become idle. A partition must raise it within six of
+its own clock edges after it accepts a frame's last word, because the top's
+gate stays open for only seven cycles after the last transfer and registers
+``clock_request`` once more.
 
 The frame decode time ``frame_cycles`` is defined in the specification (Decode
 time and throughput).
@@ -581,10 +591,10 @@ take their shift values and bit 0 of the BIST register sets ``run``.
      - 1 if any diagnosis flag is 1
    * - [2]
      - done
-     - 1 from the end of a run until the next request is seen
+     - 1 from the end of a run until the next run starts, 0 after ``rst_n``
    * - [1]
      - busy
-     - 1 while a BIST is pending or running
+     - 1 while the March test runs. A pending request is not busy.
    * - [0]
      - run
      - the ``run`` bit, which is also ``bist_clock_request``
@@ -606,8 +616,10 @@ take their shift values and bit 0 of the BIST register sets ``run``.
    * - [11]
      - codeword memory
 
-The fail flags, and with them bit 3 of the BIST register, capture as 0 unless
-done is 1. A path memory that a smaller ``LIST_SIZE`` leaves out reads 0.
+Busy and done reach the ``tck`` side through two-flop synchronisers, so a
+capture shows them two to three ``tck`` edges late. The fail flags, and with
+them bit 3 of the BIST register, capture as 0 unless that synchronised done is
+1. At six paths diagnosis bits 6 and 7 always read 0.
 
 With every SIB closed the path is 8 bits. An open segment adds 9 bits, and 12
 more with its nested SIB open. In a path of length P, counting cells from 0 at
@@ -632,24 +644,56 @@ BIST requests
 
 A BIST is requested by a rising edge of ``run``. Updating ``run`` from 1 to 1
 requests nothing, and clearing it stops nothing. A request is pending until the
-partition holds no frame and no unread result, and the BIST then runs for about
-7,700 ``clk`` cycles. A pending or started BIST completes even if ``run`` falls
-or ``trst_n`` is asserted.
+partition holds no frame and no unread result, and the BIST then runs for 7,683
+``clk`` cycles. A pending or started BIST completes even if ``run`` falls or
+``trst_n`` is asserted.
 
-A capture less than 4 ``tck`` cycles after the Update-DR that raised ``run`` may
-still show the status of the previous run. Every later capture shows busy until
-the run ends and then done.
+Done falls when a run starts, but the fail flags clear only at the run's first
+read, 128 ``clk`` cycles later. A capture before the start has reached the
+``tck`` side, and every capture while the request is still pending, therefore
+shows the previous run's done and fail flags together, never one run's done
+with another's flags. Software that has set ``run`` captures until it has seen
+busy at 1 and then done at 1, and reads fail and the diagnosis register with
+that done.
 
 
 Resets
 ------
 
-The minimum length of each reset is given in the specification (Resets). The
-core domain enters reset at most 4 ``clk`` edges after ``rst_n`` is sampled low
-and leaves it at most 4 edges after ``rst_n`` is sampled high. The register port
-does the same on ``reg_clk`` with ``reg_rst_n``. A partition's logic follows its
-own ``rst_n`` port at most 2 edges later. No port accepts a transfer while the
-logic behind it is in reset.
+The minimum length of each reset is given in the specification (Resets). Edges
+below are counted from the first edge of the reset's own clock that samples the
+reset input in its new state. A reset clears its logic on an edge, and a
+handshake that completes on that same edge belongs to the traffic that the reset
+cuts. No port accepts a transfer after that edge while the logic behind it is
+in reset.
+
+.. list-table:: Reset timing at the ports
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Logic
+     - Enters reset
+     - Leaves reset
+   * - Core of ``polar_top``
+     - cleared by the 3rd ``clk`` edge that samples ``rst_n`` low.
+       ``llr_tready`` and ``soft_tvalid`` are 0 after it.
+     - ``llr_tready`` is 0 until the 3rd edge that samples ``rst_n`` high and
+       may be 1 after it, so the first descriptor can be taken on the 4th.
+   * - ``polar_part`` (its own ``rst_n`` port)
+     - cleared by the 1st edge that samples its ``rst_n`` low, which is the 4th
+       edge after the top's ``rst_n`` is sampled low. ``frame_in_ready`` and
+       ``result_valid`` are 0 after it.
+     - ``frame_in_ready`` may be 1 after the 1st edge that samples its
+       ``rst_n`` high, the 4th after the top's ``rst_n`` is sampled high.
+   * - Register port
+     - cleared by the 3rd ``reg_clk`` edge that samples ``reg_rst_n`` low.
+       ``reg_ack`` is 0 after it.
+     - a ``reg_req`` held high is taken on the 5th edge that samples
+       ``reg_rst_n`` high, once the acknowledge synchroniser has shown the core
+       idle.
+   * - TAP and IJTAG network
+     - while ``trst_n`` is low, without ``tck``
+     - from the first rising edge of ``tck`` after ``trst_n`` rises
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
@@ -664,11 +708,12 @@ values), the passing-bus valid flops and the partitions' BIST controllers.
 * Every partition has both credits back, and a frame whose descriptor is
   accepted in the first cycle in which ``llr_tready`` is high after the reset is
   decoded like any other.
-* ``pass_out_valid`` is 0 while the core is in reset. A beat sampled while
-  ``rst_n`` is low, from the 4th edge after it was sampled low, is dropped, and
-  a beat sampled 4 or more edges after ``rst_n`` is sampled high passes. A beat
-  within 4 edges of either end of the reset either passes exactly or is dropped,
-  and is never repeated.
+* A passing-bus beat that enters on or before the 1st edge that samples
+  ``rst_n`` low leaves normally. Beats that enter from the 2nd edge that samples
+  ``rst_n`` low to the 2nd edge that samples it high are dropped, and
+  ``pass_out_valid`` is 0 from the 3rd edge that samples ``rst_n`` low. From the
+  3rd edge that samples ``rst_n`` high the bus carries every beat again. No beat
+  is ever repeated.
 * A register access that is pending when ``rst_n`` falls waits and completes
   after the reset, so a read returns a value from after the reset and a write
   takes effect. Only an access whose ``reg_ack`` rises within 4 ``reg_clk``
@@ -763,9 +808,12 @@ cannot control, the table says which outcomes are allowed.
      - As under ``rst_n`` alone.
    * - Register access during a BIST
      - Performed as usual.
-   * - ``rst_n`` and ``reg_rst_n`` together
-     - Both domains are cleared, and the first access after both releases is
-       performed once.
+   * - ``rst_n`` and ``reg_rst_n`` together, as at power-up
+     - Both domains are cleared, provided ``rst_n`` stays low for its minimum
+       length after ``reg_rst_n`` is asserted, so that the register port's
+       request flop is cleared before the core leaves reset. The first access
+       after both releases is performed once. A shorter ``rst_n`` can let the
+       core perform the flop's power-up value as a write.
    * - ``rst_n`` and ``trst_n`` together, as at power-up
      - Both domains are cleared, ``bist_clock_request`` is 0 and no BIST
        starts.

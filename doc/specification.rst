@@ -3,7 +3,7 @@ Soft-output polar list decoder
 
 The decoder sits beside the MIMO detector of a base-station baseband chip. For
 each polar codeword it takes the channel LLRs from the detector, decodes them
-with a successive-cancellation list of eight paths, and returns one 8-bit soft
+with a successive-cancellation list of six paths, and returns one 8-bit soft
 value for every coded bit, which the detector uses in its next pass.
 
 The design has two levels in ASAP7. The partition ``polar_part`` decodes one
@@ -72,7 +72,10 @@ LLRs
 A positive LLR means bit 0. The hard decision hd(L) is 1 exactly when L < 0, so
 L = 0 decides 0. Channel LLRs arrive as signed 8-bit values, and the dispatcher
 clamps them to the symmetric range [-63, +63] so that they fit 7 bits. Inside
-the decoder LLRs are signed 8-bit values in [-127, +127].
+the decoder LLRs are signed 8-bit values in [-127, +127]. The partition holds
+them in sign-magnitude form (a sign bit and a 7-bit magnitude, with zero always
+positive), which gives the same values. The channel words carry 7-bit two's
+complement LLRs, and the sequencer converts them once as they are read.
 
 Successive cancellation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,9 +101,9 @@ Path metrics and the list
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The list holds ``LIST_SIZE`` = L logical paths, numbered 0 to L-1, each with a
-valid flag and an unsigned 10-bit path metric (0 to 1023). L is 8 as built, and
-the RTL accepts 6 to 8. At the start of a frame only logical path 0 is valid,
-with metric 0.
+valid flag and an unsigned 10-bit path metric (0 to 1023). L is 6 as built,
+and the parameter accepts 6 to 8. At the start of a frame only logical path 0
+is valid, with metric 0.
 
 Deciding bit v at a leaf with LLR L costs pen(v) = \|L\| if v differs from
 hd(L), and 0 otherwise.
@@ -148,6 +151,44 @@ count K is carried for the host's records and is never checked.
 Partition
 ---------
 
+List size
+~~~~~~~~~
+
+The list size moves the partition's area most, because the crossbar from the
+path memories to the paths is ``LIST_SIZE`` by ``LIST_SIZE`` words of 64 bits
+and the sort compares every pair of the 2L candidates. The trial synthesis
+(run record, List size from the trial synthesis) took the partition through a
+flat Yosys run at each list size, with the macros and the clock gate as black
+boxes and no scan, buffering or clock tree:
+
+.. list-table:: Trial synthesis of polar_part
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - ``LIST_SIZE``
+     - Cells
+     - Flops
+     - Area (um\ :sup:`2`)
+   * - 8
+     - 46,144
+     - 4,479
+     - 4,942
+   * - 7
+     - 38,338
+     - 3,979
+     - 4,159
+   * - 6
+     - 31,509
+     - 3,483
+     - 3,476
+
+The flow's own synthesis of the eight-path partition gave 70,969 cells
+(partition run 1), about 1.5 times the Yosys count. Six paths comes nearest
+the estimate of 24,000 cells, so ``LIST_SIZE`` is 6 and the partition holds
+ten macros: six path memories, two channel buffers and the two 256x32
+memories, 80 macros at the top. The decode time does not depend on the list
+size.
+
 Memories
 ~~~~~~~~
 
@@ -167,7 +208,7 @@ write it, which is the main lever on macro power.
      - Contents
    * - Path LLR memory
      - ``fakeram7_128x64``
-     - one per path
+     - 6, one per path
      - eight 8-bit LLRs
      - LLRs of stages 3 to n-1 of one physical path, 127 words at N = 1024
    * - Channel buffer
@@ -179,71 +220,115 @@ write it, which is the main lever on macro power.
      - ``fakeram7_256x32``
      - 1
      - 4 bit positions of 8 path slots
-     - one N-bit partial-sum vector per path slot, 256 words at N = 1024
+     - stored left halves of stages 4 to n-1, 252 words at N = 1024
    * - Codeword memory
      - ``fakeram7_256x32``
      - 1
      - 4 bit positions of 8 path slots
-     - final codewords of the surviving paths, read out as soft values
+     - final codewords of the surviving paths, 256 words at N = 1024
 
 Each macro sits inside a wrapper (``sram_128x64`` or ``sram_256x32``) whose
-multiplexer hands the macro to the BIST controller while a BIST runs. At
-N = 1024 stage 9 fills 64 words of a path memory, stage 8 fills 32, and so on
-down to one word for stage 3, which gives the 127 words. Stages 0 to 2 (seven
-LLRs per path) are kept in registers next to the processing elements.
+multiplexer hands the macro to the BIST controller while a BIST runs.
+
+In a path memory stage s starts at word 2\ :sup:`s-3` - 1, so at N = 1024
+stage 9 fills 64 words, stage 8 fills 32, and so on down to one word for stage
+3, which gives the 127 words. Stages 0 to 2 (seven LLRs per path) are kept in
+registers next to the processing elements.
+
+A 256x32 word holds four bit positions of eight path slots, bit 8p + k being
+position p of slot k, whatever the list size. At six paths slots 6 and 7 are
+written as 0 and never read. The partial-sum memory has one region per stage,
+and the region of stage s starts at word 2\ :sup:`s-2` - 4 and holds the
+2\ :sup:`s` partial sums of a stage-s left child in 2\ :sup:`s-2` words. The
+codeword memory holds the N bits of the final codewords from word 0.
 
 Units
 ~~~~~
 
-The sort and prune unit takes the 16 candidates of an information leaf and
-keeps the best eight in a two-stage bitonic network, with the ties broken as
-above. For each survivor it gives the parent path and the decided bit.
+The sort and prune unit takes the 2L candidates of an information leaf (12 at
+six paths) and keeps the best L with the ties broken as above. It has no
+sorting network. In the leaf's decision cycle every difference between two
+candidate metrics is formed as one four-operand sum of the registered metrics
+and penalties. Its sign, with the valid flags and the tie rule, gives the order
+of that pair, and the pairwise order is registered. In the second cycle each
+candidate's rank is the number of candidates ahead of it, and a one-hot rank
+table (candidate c holds rank r) is registered, together with each candidate's
+metric less the lowest valid one, saturated to 1023. In the third cycle each
+new path picks its parent, decided bit, valid flag and normalised metric by an
+OR over its column of the table, and the survivors are registered. A frozen
+leaf updates and normalises the metrics in its decision cycle from the same
+pairwise differences.
 
-The pointer table names, for each logical path and stage, the physical path
-memory and partial-sum slot that hold its values. A survivor that clones another
-path copies the parent's row, and its first write to a stage points that stage
-back at its own memory. The table drives the 8-by-8, 64-bit crossbar from the
-path memories to the processing elements, and decides which macros are enabled
-in each cycle.
+The pointer table names, for each logical path and each stage from 3 to 9, the
+physical path memory that holds its LLRs. A write of a stage points that stage
+back at the path's own memory, and a clone copies the parent's row. The same
+pointer names the slot in the partial-sum memory that holds the path's stored
+half of that stage, so the slot pointers need no table of their own. In the
+clone cycle the table's outputs already show the new rows, so the next read is
+issued in that cycle. The codeword pass of a finished frame reads a copy of the
+slot pointers taken at its last leaf, because the next frame's first descent
+rewrites the table. The pointers drive the crossbar, ``LIST_SIZE`` by
+``LIST_SIZE`` words of 64 bits from the path memories to the paths, and the
+macro enables: a read enables only the memories that a valid path points at,
+and a write enables the memories of the valid paths.
 
-The processing element array has four min-sum elements per path, each computing
-f or g on one pair of LLRs per cycle. At the two root nodes they read the active
-channel buffer, whose words go to every path. The stage 0 to 2 registers are
-copied by the clone map, so a leaf needs no macro access. At a left leaf two of
-the four elements are free, and they compute the sibling leaf's LLR for both
-values of the bit being decided.
+The processing element array has four min-sum elements per path, each
+computing f or g on one pair of LLRs per cycle. A node at stage 4 or above
+streams one 64-bit output word (eight LLRs) every three cycles through the path
+memories' shared address, in a fixed pattern of read, read and write. At the
+two root nodes both operand words come from the active channel buffer, whose
+words go to every path, so a word takes two cycles. Nodes of stage 3 and below
+compute in registers. A stage-3 node loads its eight LLRs with one path-memory
+read, or on the first descent takes them from the element outputs in the write
+cycle of the stage-4 node that produced them. The stage 0 to 2 registers are
+copied by the clone map, so a leaf needs no macro access. At a left leaf two of the four elements are free, and they form
+the sibling leaf's LLR for both values of the bit being decided.
 
-The partial-sum unit combines decided bits into the partial sums that g needs.
-A word of the partial-sum memory holds four positions of all eight path slots
-(word p holds positions 4p to 4p+3), and stages 0 to 3 are kept in registers.
-The partial sums of a left subtree depend on its last decided bit, so they are
-formed during the parent's g from the pieces already stored, with the groups
-taken in bit-reversed order so that each stored word is read once. The low words
-are written back during that g, and the high words during the f nodes that
-follow, when the port is otherwise idle. After the last leaf the unit forms the
-codewords of the survivors in the same way and writes them into the codeword
-memory. The schedule model fixed this organization, and the codeword memory is
-not needed as a second bank.
+The g of a node needs the partial sums of its left child, which depend on that
+subtree's last decided bit. They are the XOR of the stored left halves along
+the subtree's right spine, with stages 4 and up in the partial-sum memory and
+stage 3 and below in the path registers. When a left subtree of stage 4 or
+above completes, the partial-sum unit walks its word pairs (eight positions,
+one g operand word) in bit-reversed order, so each stored word is read once and
+only the spine words that change between pairs are read again. Each pair goes
+into a two-entry buffer, from which the sibling's g takes it and from which
+both of its words are written back during the g into the region of the
+subtree's stage, where they are the stored half for the nodes above. A full
+buffer holds the walk and an empty one stalls the g. The root's left half is
+combined in the same way during the root g.
 
-The soft-output unit holds the final sorted metrics. While a result is read it
-turns each codeword word into four soft values, so one 64-bit result beat takes
-two codeword reads.
+After the last leaf the same walk over the whole tree writes the codewords of
+the surviving paths into the codeword memory. This codeword pass starts once
+the previous result has been read out and runs alongside the next frame's first
+descent, which needs no partial sums. The next frame's first leaf decision
+waits for it. The codeword memory holds codewords only and is never used as a
+second partial-sum bank.
+
+The soft-output unit copies the final metrics and valid flags when the codeword
+pass starts. Because the metrics are normalised, the best path is the first
+valid path at metric 0, and every gap is the metric itself. The gaps are
+saturated to 127 and put in order once, at the start of the readout. A result
+beat then takes five cycles: two codeword reads, one cycle for the data to land,
+one to form the eight soft values, and one with the beat offered on
+``result_*``. A beat is read as soon as the codeword pass has written its word
+pair, so the readout overlaps the codeword pass.
 
 The sequencer walks the tree in order. It starts the node operations and drives
 the addresses, the macro enables and the clock-gate enables of the units and
-paths. Frozen flags
-come from the active channel buffer, eight at a time, into a flag register in a
-cycle when the buffer has no other access. The buffer is released (a
-``buffer_release`` pulse) only after the last leaf has taken its flag and the
-root no longer needs its LLRs.
+paths. Frozen flags come from the active channel buffer, eight at a time, into a
+flag register that holds the current and the next group, in cycles when the
+root nodes do not read the buffer. The buffer is released (a ``buffer_release``
+pulse) at the end of the frame's last leaf.
 
-The frame interface writes incoming channel words into a free channel buffer,
-one word per cycle. The MBIST controller and the IJTAG segment are described
-under `Test`_.
+The frame interface writes incoming channel words into the channel buffer whose
+turn it is, one word per cycle, and the buffers are decoded in the order they
+were filled. The frame length follows n in the descriptor, and
+``frame_in_last`` is not used. The MBIST controller and the IJTAG segment are
+described under `Test`_.
 
 A partition can hold four frames at once: two in the channel buffers, one whose
-leaves are done and which waits to write its codewords, and one whose result
-waits in the codeword memory to be read.
+leaves are done and which waits for its codeword pass, and one whose result is
+being read out.
 
 Pointer loop
 ~~~~~~~~~~~~
@@ -260,102 +345,145 @@ of all paths are registered.
    * - Cycle
      - Work
    * - 1
-     - Leaf LLRs of all paths registered. The 16 candidate metrics are formed,
-       and at a left leaf the free elements form the sibling's two LLRs per path.
+     - Leaf flag and leaf LLRs of all paths registered. The 2L candidate
+       metrics and their pairwise order are formed and registered.
    * - 2
-     - First half of the sort.
+     - Ranks and normalised metrics formed, one-hot rank table registered.
    * - 3
-     - Second half of the sort, survivors registered.
+     - Survivors picked from the table and registered.
    * - 4
-     - Pointer table and stage 0 to 2 registers rewritten by the clone map. The
-       sibling's LLR is selected by parent and bit. Bank selects, addresses and
-       macro enables of the next read reach the macros, which sample them at the
-       end of the cycle.
+     - Clone: pointer table, path metrics, stage 0 to 2 registers and the
+       sibling's leaf LLR rewritten by parent and bit. The next node's read is
+       issued through the new pointers (``ce_in`` high).
    * - 5
      - Read data from the macros through the crossbar into the processing
-       element input registers (about 0.45 ns of the 1.14 ns left after
-       uncertainty).
+       element input registers.
 
 A right leaf needs no macro read, because its LLR was selected in cycle 4. Its
 cycle 1 is therefore the left leaf's cycle 5, and two information bits in a row
-take four cycles each. An assertion in the RTL checks the loop on every
-information leaf, so every bench run covers it.
+take four cycles each. For a left leaf A and a right leaf B the node after B
+issues its read in cycle 8 and has its data in cycle 9. The schedule model
+fails on any loop longer than six cycles. An assertion in the sequencer checks
+every information leaf in every bench run, but it counts the cycle after the
+decision as its first, so it allows data in cycle 7 and is one cycle looser
+than the limit.
 
 Cycle schedule
 ~~~~~~~~~~~~~~
 
-Every macro has a single port, so the decode time is set by port cycles. At
-stages 3 to 8 every output word is written once and every input word read twice
-(once for f and once for g), about 3N/8 cycles per stage. The two root nodes
-read the channel buffer and write the path memories in the same cycles. A leaf
-costs one cycle, and an information leaf three more for the sort and pointer
-rewrite. The plan budgeted 6,744 to 7,256 cycles at N = 1024 and K = 512 before
-the partial sums, which built naively would add about 510 cycles (64 at each of
-stages 3 to 8 and 127 at the root). The design target of 7,600 applies to every
-mask with at most 512 information bits and may not rely on skipping frozen
-subtrees.
+Every macro has a single port, so the decode time is set by port cycles. The
+schedule model ``model/schedule.py`` steps the sequencer, sort, partial-sum
+unit, soft output and frame input cycle by cycle as the RTL does, books every
+macro access, and fails if a single-port macro is used twice in one cycle. The
+path memories share one address and count as one port. Run as ``python3
+model/schedule.py``, it decodes two equal frames of N = 1024 and K = 512 back to
+back for twelve masks: a constructed mask, six structured ones (information in
+leaf pairs, in the first half, in the last half, on left leaves, on right
+leaves, and closing subtrees), four random ones, and the worst found by a hill
+climb of 300 swaps. Every one takes 7,038 cycles from result to result and
+6,981 cycles from the last channel word of the first frame to its first result
+beat. That is 562 cycles below the design target and 962 below the limit.
 
-The schedule model replays a decode port cycle by port cycle, books every macro
-access, and fails if a single-port macro is used twice in one cycle. It follows
-the partial-sum organization described under `Units`_. A decode counts from the
-first channel-buffer read to the last codeword write. Run as ``python3
-model/schedule.py`` (N = 1024, K = 512), it reports 6,995 cycles for every mask
-it tried: a constructed mask, six structured ones (information in the first
-half, in the last half, on even leaves, on odd leaves, in leaf pairs and closing
-subtrees), four random ones and the worst found by a hill climb of 300 rounds.
-The sequencer never skips a frozen subtree, so only the number of information
-leaves matters. That leaves 605 cycles below the design target and 1,005 below
-the limit.
+The sequencer never skips a frozen subtree, and an information leaf costs three
+cycles more than a frozen one, so the count depends on K alone. At N = 1024 it
+is 5,502 + 3K cycles back to back (5,502, 6,270 and 7,038 at K = 0, 256 and
+512).
 
-.. list-table:: Port cycles of one decode at N = 1024, K = 512 (python3 model/schedule.py)
+.. list-table:: Port cycles of one decode at N = 1024, K = 512 (python3 model/schedule.py --list-size 6)
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 24 40 18 18
 
    * - Macro
-     - Work
-     - Cycles
-   * - Each path memory
-     - node reads 1,536, node writes 768, root writes 128, stage 3 256
+     - Activity
+     - Port cycles
+     - Enables
+   * - Channel buffer
+     - frame load
+     - 128
+     - 128
+   * - Channel buffer
+     - frozen flags
+     - 128
+     - 128
+   * - Channel buffer
+     - root f reads
+     - 128
+     - 128
+   * - Channel buffer
+     - root g reads
+     - 128
+     - 128
+   * - Path memories
+     - f reads
+     - 704
+     - 3,599
+   * - Path memories
+     - f writes
+     - 448
+     - 2,053
+   * - Path memories
+     - g reads
+     - 768
+     - 4,608
+   * - Path memories
+     - g writes
+     - 448
      - 2,688
-   * - Active channel buffer
-     - root reads 256, frozen flags 128
-     - 384
+   * - Path memories
+     - stage 3 reads
+     - 128
+     - 766
    * - Partial-sum memory
-     - partial sums for g 516, rebuild 196, writes 770, codeword pieces 252
-     - 1,734
+     - spine reads for the g
+     - 516
+     - 516
+   * - Partial-sum memory
+     - spine reads for the codewords
+     - 252
+     - 252
+   * - Partial-sum memory
+     - subtree half writes
+     - 768
+     - 768
    * - Codeword memory
      - codeword writes
      - 256
-   * - Decode
-     -
-     - 6,995
+     - 256
+   * - Codeword memory
+     - readout reads
+     - 256
+     - 256
+
+The enables column counts macro-cycles, so for the path memories it adds up
+the memories that each access turns on. The model counts a read as enabling one
+memory per valid path, which is an upper bound, because paths that share a
+memory enable it once. The g waits 290 cycles in all for the partial-sum
+buffer, and these stalls are part of the 7,038 cycles. The port cycles do not
+depend on the list size.
 
 The same run prints the pointer loop of two information leaves in a row, which
-matches the table above: the right leaf's cycle 1 is the left leaf's cycle 5,
-and the node after the right leaf reads its macros in cycle 8. Result readout
-and the next frame's load overlap the decode and are not counted here.
+matches the table above.
 
 Decode time and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition bench reports ``FIGURE frame_cycles``, once, in its workload run.
-Frames are sent back to back and ``result_ready`` is held high. For every frame
-after the first the figure counts the cycles from the previous frame's first
-result beat to this frame's first result beat, and for the first frame it counts
-from the cycle its last channel word was accepted to its first result beat. The
-figure is the largest value over the frames with at most 512 information bits,
-and it must not exceed 8,000.
+The partition bench reports ``FIGURE frame_cycles``, once, in its ``workload``
+run. Frames are sent back to back and ``result_ready`` is held high. For every
+frame after the first the figure counts the cycles from the previous frame's
+first result beat to this frame's first result beat, and for the first frame it
+counts from the cycle its last channel word was accepted to its first result
+beat. The figure is the largest value over the frames with at most 512
+information bits, and it must not exceed 8,000. The run sends four frames of N
+= 1024 and K = 512 and reports 7,038, the model's figure.
 
-The top bench reports ``FIGURE throughput_mbps`` in its full-load run. All eight
-partitions are enabled, ``llr_tvalid`` and ``soft_tready`` stay high, and at
-least 32 frames of N = 1024 and K = 512 are sent back to back. The window runs
-from the cycle in which the last soft beat of the eighth frame leaves to the
-cycle in which the last soft beat of the last frame leaves. The figure is 1,024
-times the number of frames completed in the window, divided by the window's
-length in microseconds at the bench clock period, and it must be at least 870.
-Eight partitions at 8,000 cycles a frame give 8 x 1,024 bits every 9.41 us,
-which is 870.4 Mb/s, so the limit leaves almost no room and the design target of
-7,600 cycles (916 Mb/s) is what we aim for.
+The top bench reports ``FIGURE throughput_mbps`` in its ``workload`` run. All
+eight partitions are enabled, and 24 frames of N = 1024 and K = 512 are sent
+with no gaps on either stream while the passing bus toggles. The first eight
+frames fill the partitions and are left out. The window runs from the first
+soft beat of frame 8 to the first soft beat of frame 16, and the figure is the
+coded bits of frames 8 to 15 divided by the window's length at the bench clock
+period. It must be at least 870. The run reports 989.8 Mb/s, which is eight
+frames of 1,024 bits every 7,038 cycles.
 
 
 Top
@@ -364,23 +492,31 @@ Top
 Frame dispatcher
 ~~~~~~~~~~~~~~~~
 
-The dispatcher parses each descriptor, keeps the frozen mask of the frame that
-it is forwarding, clamps every LLR to 7 bits and sends the chosen partition one
-descriptor word and then N/8 channel words, each holding eight {frozen flag,
-LLR} bytes. The partition therefore stores no mask and loads one word per cycle.
+The dispatcher frames the LLR stream by the descriptor's n alone. It keeps the
+frozen mask of the frame that it is forwarding, clamps every LLR to 7 bits and
+sends the chosen partition the descriptor word unchanged and then N/8 channel
+words, each holding eight {frozen flag, LLR} bytes. It marks the last channel
+word by its count, not by ``llr_tlast``. The partition therefore stores no mask
+and loads one word per cycle.
 
-Each partition has two credits, one per channel buffer. A credit is spent when a
-descriptor is sent and returned by ``buffer_release``. Before each descriptor
-the dispatcher picks, round robin starting after the last partition chosen, an
-enabled partition with a credit. The order of the chosen partitions goes into an
-order FIFO of 32 entries of {partition, tag, n} for the collector. 32 entries
-cover eight partitions holding four frames each.
+Each partition has two credits, one per channel buffer. A credit is spent one
+cycle after its descriptor is accepted and returned by ``buffer_release``.
+Before each descriptor the dispatcher picks, round robin starting after the
+last partition chosen, an enabled partition with a credit. The choice is
+registered, and ``llr_tready`` in front of a descriptor is computed from the
+same next-state value, so an accepted descriptor always goes to the partition
+chosen for that cycle. The order of the chosen partitions goes into an order
+FIFO of 32 entries of {partition, tag} for the collector. 32 entries cover
+eight partitions holding four frames each.
 
 Result collector
 ~~~~~~~~~~~~~~~~
 
-The collector waits for a result from the partition at the head of the order
-FIFO and streams it onto the soft output with the tag of the FIFO entry, so
+The collector sends a grant down the row chain to the partition at the head of
+the order FIFO and streams that partition's result onto the soft output with
+the tag of the FIFO entry. The result ends with the beat that carries
+``result_last``, and the entry is popped when that beat leaves the chain. The
+next grant waits until then, so the chains never hold beats of two results and
 results leave in the order their descriptors were accepted.
 
 Row chains
@@ -389,9 +525,20 @@ Row chains
 The dispatcher and collector reach the partitions through two chains of register
 slices, one along the north edge for the upper row (``u_part4`` to ``u_part7``)
 and one along the south edge for the lower row (``u_part0`` to ``u_part3``),
-with one slice per column. Partitions are numbered west to east in each row. The
-slices carry the valid and ready handshake of both directions, and their data
-flops load only with a transfer.
+with one slice per column. Partitions are numbered west to east in each row.
+Channel words travel east and results west through full-rate slices of a main
+and a skid register, so every ready between slices comes from a flop, and the
+data flops load only with a transfer. The slice also registers the partition's
+``result_ready``, ``clock_request`` and ``buffer_release``, passes the status
+west to the dispatcher and the registers, registers the partition's reset once,
+and holds the partition's clock gate.
+
+The one exception is ``frame_in_ready``. The partition takes a word whenever
+valid and ready meet at its pins, so the slice uses ``frame_in_ready`` in the
+cycle it arrives, in its handshake logic and in the enable of its main
+register's clock gate, without a register of its own. A registered copy would
+drop or repeat words. Its path from the partition's port flop to the slice is
+therefore a full-cycle path across the boundary.
 
 Passing bus
 ~~~~~~~~~~~
@@ -426,12 +573,17 @@ register and a nested SIB in front of its diagnosis register.
 Partition clock gates
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top has one clock gate per partition. Its enable is high while the
-partition raises ``clock_request``, while its synchronised
-``bist_clock_request`` is high, while the dispatcher or collector has a transfer
-for it, while the core is in reset, and in test mode. ``clock_request`` resets
-to 1, so a partition keeps its clock through the release of reset until it is
-idle.
+The top has one clock gate per partition, in its row slice. Its enable is high
+while the registered copy of ``clock_request`` is 1, while the synchronised
+``bist_clock_request`` is 1, while the slice holds a channel word for the
+partition or the collector's grant to it is open, for seven cycles after the
+last of these transfers, while the partition's reset is asserted, and in test
+mode. ``clock_request`` reaches the gate through one more register, so a
+partition must raise it within six of its own clock edges after it accepts a
+frame's last word, or its clock stops with the frame inside. The partition as
+built holds ``clock_request`` at 1 from a frame's descriptor until its result
+has been read. ``clock_request`` resets to 1, so a partition keeps its clock
+through the release of reset until it is idle.
 
 
 Clocks and crossings
@@ -463,9 +615,11 @@ beside a synchronised bit is held stable until the far side has used it.
        clock gate enable, both synchronised.
    * - ``clk``
      - ``tck``
-     - BIST busy and done, synchronised. The fail flags are sampled only while
-       the synchronised done is high, because they hold still from the end of a
-       run until the next start.
+     - BIST busy and done, synchronised. The fail flags cross without
+       synchronisers and are let through only while the synchronised done is 1.
+       They hold from the end of a run until the first read of the next run,
+       128 ``clk`` cycles after its start, which outlasts the two to three
+       ``tck`` edges by which the synchronised done lags.
    * - pins
      - each domain
      - ``rst_n`` and ``reg_rst_n`` through their reset synchronisers.
@@ -493,7 +647,9 @@ low from one of them. Assertion is synchronous as well, because an asynchronous
 assertion could reach the address and data flops of a register write before a
 clock edge and the request flop after it. The synchroniser output is the raw
 input while ``test_mode`` is 1. The partition's ``rst_n`` is the top's
-synchronised reset, registered once at the top and once inside the partition.
+synchronised reset, registered once in the row slice. The partition uses it
+without a further register, and every clock gate inside it opens while it is
+low, so the partition clears on the first edge that samples it low.
 
 Only the unscanned test logic (TAP state, instruction register, SIBs, BIST
 register and ``run``) resets asynchronously. It takes ``trst_n`` directly, with
@@ -512,11 +668,12 @@ time.
      - Minimum
      - What it must cover
    * - ``rst_n``
-     - 16 ``clk`` cycles, with ``clk`` running
-     - two synchroniser stages, the register at the top and the register inside
-       the partition, one cycle for the partition and unit clock gates to open,
-       and the clearing edge. That is six edges, and the rest is margin for
-       reset distribution.
+     - 64 ``clk`` cycles (75 ns), with ``clk`` running
+     - In the core, two synchroniser stages and the clearing edge, then the
+       slice register and the partition's clearing edge. At power-up it must
+       also outlast the clearing of the register port's request flop, which
+       takes ``reg_rst_n``'s synchroniser and clearing edge, within four
+       ``reg_clk`` cycles (40 ns).
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles, with ``reg_clk`` running
      - two synchroniser stages, the clearing edge and one cycle of margin
@@ -525,9 +682,16 @@ time.
      - the reset net's insertion delay and the flops' minimum pulse width, with
        margin
 
-``trst_n`` must be asserted at power-up together with ``rst_n``, so every signal
-that leaves the ``tck`` domain starts from a known value even while ``tck`` is
-parked. What each reset does when it is asserted alone is specified in the
+At power-up all three resets are asserted together. ``trst_n`` is needed then so
+that every signal that leaves the ``tck`` domain starts from a known value even
+while ``tck`` is parked. ``rst_n`` must not be released before the register
+port's request flop has been cleared, because the core would take that flop's
+power-up value as a request and perform a write with unknown address and data.
+The four-state run of the top showed exactly that, with ``dispatch_enable`` and
+``partition_enable`` going unknown, when ``rst_n`` was held for 16 ``clk``
+cycles, and it passes at 64. Whenever the register port's state is unknown,
+``rst_n`` is therefore held low for 64 ``clk`` cycles after ``reg_rst_n`` has
+been asserted. What each reset does when it is asserted alone is specified in the
 interface specification, together with the outcome of every request that meets
 one.
 
@@ -558,32 +722,39 @@ Memory BIST
 ~~~~~~~~~~~
 
 Each partition has its own MBIST controller in RTL. It runs March C- at core
-speed with two data backgrounds, solid (all zeros) and checkerboard
-(``0x5555...``), where a written "1" is the inverted background:
+speed with two data backgrounds, solid (all zeros) and then alternating bits
+(``0x55`` in every byte of every word), where a written "1" is the inverted
+background:
 
-  up/down (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
-  up/down (r0)
+  up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0)
 
-That is ten operations per address for each background. The ten 128x64 macros
+That is ten operations per address for each background. The 128x64 macros
 are tested in parallel (2 x 10 x 128 = 2,560 cycles) and then the two 256x32
-macros in parallel (2 x 10 x 256 = 5,120 cycles), about 7,700 cycles or 9.1 us
-in all. Each macro has a sticky fail flag, cleared at the next start.
+macros in parallel (2 x 10 x 256 = 5,120 cycles). The controller stays busy for
+those 7,680 cycles and three more while the last compare reaches the fail
+flags, 7,683 cycles or 9.0 us in all. It has ten 128x64 lanes whatever the list
+size, and the lanes of the path memories that six paths leave out (diagnosis
+bits 6 and 7) are never compared and always read 0. Each macro has a sticky
+fail flag. The flags clear at the first read of the next run, 128 cycles after
+its start, not at the start itself, so that the ``tck`` side can still sample
+them while its copy of done lags.
 
 A BIST is requested through the IJTAG network by setting the partition's ``run``
 bit, which is also ``bist_clock_request`` and opens the partition's clock gate
 at the top. A rising edge of ``run``, synchronised into ``clk``, makes the
-request pending. The BIST starts once the partition holds no frame and no unread
-result, and while it is pending or running the partition takes no new frame. A
-frame that has started to load is loaded, decoded and read out first. A started
-BIST completes even if ``run`` falls. The BIST run through the TAP is simulated
-on the final netlist, and again with a faulty macro model that must report a
-failure.
+request pending. The BIST starts once the partition holds no frame in either
+buffer, no decode, no codeword pass and no unread result, and is between
+frames at its input. While a request is pending or a BIST runs,
+``frame_in_ready`` is held low in front of a descriptor only, so a frame that
+has started to load is loaded, decoded and read out first. A started BIST
+completes even if ``run`` falls, and a core reset stops it. The BIST run through
+the TAP is simulated on the final netlist, and again with a faulty macro model
+that must report a failure.
 
 The dispatcher still picks a partition with a pending BIST, and a descriptor for
 it then waits in the row chain and stops the input stream until the BIST ends.
 To avoid that stall, software clears the partition's enable bit before setting
 ``run``.
-
 
 Power
 -----
@@ -592,9 +763,12 @@ Clock gating
 ~~~~~~~~~~~~
 
 Gating is hierarchical. The top gates each partition as a whole, and inside the
-partition there is one gate per path (processing elements, stage 0 to 2
-registers and path metric) and one per unit (sorter, partial-sum unit,
-soft-output unit, frame interface and BIST). At the top the data flops of the
+partition there is one gate per path (processing elements, operand and stage 0
+to 2 registers) and one per unit (sequencer with the pointer table, sort with
+the path metrics, partial-sum unit, soft-output unit, frame interface and
+BIST). Every gate inside the partition opens while ``rst_n`` is low, so the
+synchronous resets act. A path's gate opens only while that path is valid in a
+decode, during a sort and at the start of a frame. At the top the data flops of the
 passing bus, the row chain slices and the order FIFO load only with a transfer
 and sit behind gates as well. At least 95% of the flops of each level must be
 behind a gate. All gates use the wrapper ``clock_gate`` around
@@ -625,14 +799,15 @@ Macro power for IR
 
 For IR drop each macro counts its enabled power weighted by its enable duty from
 the full-load run and its disabled power for the rest (128x64: 2.0 mW enabled
-and 0.15 mW disabled, 256x32: 1.6 mW and 0.12 mW). Across the 80 large and 16
-small macros that lies between 13.9 mW (all disabled) and 185.6 mW (all
-enabled). With the access counts of the schedule run over a 6,995-cycle decode
-(a path memory enabled 38% of the time, the partial-sum memory 25%, the two
-channel buffers 512 cycles together and the codeword memory 512 cycles with the
-readout), a busy partition's macros draw about 8.0 mW and the chip's about 64
-mW. These figures rest on the typical-only SRAM model and are estimates, and the
-full-load run's measured duty replaces them.
+and 0.15 mW disabled, 256x32: 1.6 mW and 0.12 mW). Across the 64 large and 16
+small macros that lies between 11.5 mW (all disabled) and 153.6 mW (all
+enabled). The schedule run at six paths gives the enables of one 7,038-cycle
+decode: a path memory at most 32.5% of the cycles, the partial-sum memory
+21.8%, the codeword memory 7.3% with the readout, and the active channel buffer
+512 cycles. A busy partition's macros then draw at most about 5.6 mW and the
+chip's about 45 mW. These figures rest on the estimated macro powers and the
+model's access counts, so they are estimates, and the enable duty measured in
+the full-load run replaces them.
 
 IR drop shares
 ~~~~~~~~~~~~~~
@@ -650,23 +825,26 @@ Floorplans
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The cell budget is 24,000 cells, about 3,900 um\ :sup:`2` after scan, clock tree
-and repair. The macros take 10 x 16.72 x 21.60 = 3,611.5 um\ :sup:`2` for the
-128x64 and 2 x 8.36 x 42.00 = 702.2 um\ :sup:`2` for the 256x32, 4,313.7
-um\ :sup:`2` in all. At 54% utilization the core is (3,900 + 4,314) / 0.54 =
-15,211 um\ :sup:`2`, a square of about 123 um.
+The core is a square sized from the synthesised netlist. The floorplan stage
+adds to the cell area the growth of every flop into its scan twin, allows a
+tenth more for the clock tree, port buffers and repair, adds the macros, divides
+by 0.54 and rounds the side up to 1.08 um. At six paths the macros take 8 x
+16.72 x 21.60 = 2,889.2 um\ :sup:`2` for the 128x64 and 2 x 8.36 x 42.00 =
+702.2 um\ :sup:`2` for the 256x32, 3,591.5 um\ :sup:`2` in all. The plan's
+budget of 3,900 um\ :sup:`2` of cells would give a core of about 118 um, but
+the synthesised partition is much larger than that budget. The placed runs so
+far were made at eight paths and gave cores of 157.68 um (partition run 1) and
+153.36 um (partition run 2). No run at six paths has been placed yet.
 
 The floorplan follows the data flow. The path memories and channel buffers stand
-in two columns of five along the west and east edges, with their pins facing
+in two columns of four along the west and east edges, with their pins facing
 inward. The macros have their pins on their own west side, so the west column is
-mirrored. Channel buffer A and paths 0 to 3 are on the west, channel buffer B
-and paths 4 to 7 on the east, with the channel buffers at the south ends next to
-the frame input. A column is 5 x 21.6 = 108 um tall, which leaves 15 um of the
-123 um for spacing between macros. The codeword memory sits at the south centre
+mirrored. Channel buffer A and paths 0 to 2 are on the west, channel buffer B
+and paths 3 to 5 on the east, with the channel buffers at the south ends next to
+the frame input. The codeword memory sits at the south centre
 beside the result port, and the partial-sum memory at the north centre beside
 the processing elements. The processing elements, crossbar, low-stage registers,
-sorter and pointer table fill the 90 um wide middle, where the inner edge of
-every path memory is about 45 um from the centre.
+sorter and pointer table fill the middle between the two columns.
 
 All pins are on the south edge. The partition has 157 signal pins, which need
 less than a third of that edge even at four M5 tracks each. Signals route on M2
@@ -689,6 +867,10 @@ free the M2 tracks the spine has no standard-cell rows between the three channel
 crossings.
 Stage 1 of the bus sits in the first crossing, repeaters in the second and stage
 2 in the third, each spreading 12 um into the vertical channels above and below.
+
+The outline below and the bus legs use the plan's partition side of 123 um.
+Every micron added to the partition side adds four to the die width and two to
+its height, and the die is fixed when the partition outline is.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -731,10 +913,13 @@ estimate.
 The top's ports have these budgets outside the block: 470 ps on the LLR and soft
 streams, 590 ps on both ends of the passing bus, 4 ns on the register port, 8 ns
 on the TAP, and 4 ns on the scan ports at the 10 ns shift period. Every
-partition port in the ``clk`` domain is registered on both sides, so a port path
-runs from a row-chain slice to the partition's port register. Of the 1.176 ns
-the top is given 400 ps (slice clock-to-output, a leg of at most 40 um and the
-skew between the slice and the partition's registers) and the partition keeps
+partition output in the ``clk`` domain comes from a flop, and so does every
+input on the top's side. Inside the partition ``frame_in_data`` lands in flops
+directly, while ``frame_in_valid`` and ``result_ready`` pass through the
+handshake logic first, and at the top ``frame_in_ready`` enters the slice's
+handshake logic and a clock-gate enable. Of the 1.176 ns the side that does not
+own the logic is given 400 ps (clock-to-output, a leg of at most 40 um and the
+skew between the slice and the partition's registers), and the other side keeps
 the rest. The IJTAG ports get 8 ns on each side, as at the TAP. Sign-off times
 each level alone, so the paths across the partition boundary are checked by a
 flat timing run of our own.
