@@ -34,6 +34,7 @@ module part_partial_sums #(
     output logic [7:0]  pairs_written,
 
     output logic        entry_valid,
+    output logic        entry_valid_next,
     output logic [6:0]  entry_index,
     output logic [7:0]  entry_sums [LIST_SIZE],
     input  logic        entry_pop
@@ -301,7 +302,8 @@ module part_partial_sums #(
     assign codeword_addr  = buffer_base[write_head] + {7'd0, write_half};
     assign codeword_wdata = write_word;
 
-    assign entry_valid = (g_count != 2'd0);
+    assign entry_valid      = (g_count != 2'd0);
+    assign entry_valid_next = (g_left + 2'(capture && !codeword) != 2'd0);
     assign entry_index = buffer_index[g_head];
     always_comb begin
         for (int path = 0; path < LIST_SIZE; path++) begin

@@ -21,7 +21,7 @@ module part_sequencer #(
     // path memories
     output logic        path_ce [LIST_SIZE],
     output logic        path_we [LIST_SIZE],
-    output logic [6:0]  path_addr,
+    output logic [6:0]  path_addr [LIST_SIZE],
     output logic [2:0]  crossbar_select [LIST_SIZE],
 
     // pointer table
@@ -30,29 +30,30 @@ module part_sequencer #(
     output logic [3:0]  llr_read_stage,
     input  logic [2:0]  llr_pointer [LIST_SIZE],
 
-    // path units
-    output logic        select_channel,
+    // path units, one copy of each control per path
+    output logic        select_channel [LIST_SIZE],
     output logic [63:0] channel_first,
     output logic [63:0] channel_llr,
-    output logic        load_first,
-    output logic        load_operands,
-    output logic        second_from_node,
-    output logic        load_single,
+    output logic        load_first [LIST_SIZE],
+    output logic        load_operands [LIST_SIZE],
+    output logic        second_from_node [LIST_SIZE],
+    output logic        load_single [LIST_SIZE],
     output logic [7:0]  operand_sums [LIST_SIZE],
-    output logic        node_is_g,
-    output logic        compute_low,
-    output logic        compute_high,
-    output logic        compute_stage3,
-    output logic        stage3_from_node,
-    output logic        compute_stage2,
-    output logic        compute_leaf,
-    output logic        decide_frozen,
-    output logic        left_leaf,
-    output logic [2:0]  trailing_ones,
+    output logic        node_is_g [LIST_SIZE],
+    output logic        compute_low [LIST_SIZE],
+    output logic        compute_high [LIST_SIZE],
+    output logic        compute_stage3 [LIST_SIZE],
+    output logic        stage3_from_node [LIST_SIZE],
+    output logic        compute_stage2 [LIST_SIZE],
+    output logic        compute_leaf [LIST_SIZE],
+    output logic        path_decide_frozen [LIST_SIZE],
+    output logic        left_leaf [LIST_SIZE],
+    output logic [2:0]  trailing_ones [LIST_SIZE],
     input  logic [7:0]  stage3_left [LIST_SIZE],
 
     // metrics and sort
     output logic        frame_start,
+    output logic        decide_frozen,
     output logic        decide_info,
     input  logic        clone,
     input  logic        clone_valid [LIST_SIZE],
@@ -65,6 +66,7 @@ module part_sequencer #(
     output logic        entry_pop,
     input  logic        sum_busy,
     input  logic        entry_valid,
+    input  logic        entry_valid_next,
     input  logic [6:0]  entry_index,
     input  logic [7:0]  entry_sums [LIST_SIZE],
 
@@ -110,36 +112,37 @@ module part_sequencer #(
         return 7'((1 << (stage - 4'd3)) - 1);
     endfunction
 
-    // stage of the node that the decided leaf completes (its trailing ones),
-    // capped at 4 for the path registers
+    // next state of the walk
+    phase_t     phase_next;
+    logic       decode_select_next;
+    logic [3:0] stages_next;
+    logic [9:0] leaf_next;
+    logic       low_is_g_next;
+
+    // Everything below that follows from the leaf index is registered from
+    // the next leaf, so the decision cycle starts from flops.
     logic [2:0] completed_low;
-
-    always_comb begin
-        completed_low = 3'd4;
-        for (int bit_index = 3; bit_index >= 0; bit_index--) begin
-            if (!leaf[bit_index]) begin
-                completed_low = 3'(bit_index);
-            end
-        end
-    end
-
     logic [3:0] completed_stage;
+    logic       last_leaf;
+    logic [2:0] completed_low_next;
+    logic [3:0] completed_stage_next;
+    logic       last_leaf_next;
 
     always_comb begin
-        completed_stage = stages;
-        for (int bit_index = 9; bit_index >= 0; bit_index--) begin
-            if (!leaf[bit_index] && 4'(bit_index) < stages) begin
-                completed_stage = 4'(bit_index);
+        completed_low_next = 3'd4;
+        for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+            if (!leaf_next[bit_index]) begin
+                completed_low_next = 3'(bit_index);
             end
         end
+        completed_stage_next = stages_next;
+        for (int bit_index = 9; bit_index >= 0; bit_index--) begin
+            if (!leaf_next[bit_index] && 4'(bit_index) < stages_next) begin
+                completed_stage_next = 4'(bit_index);
+            end
+        end
+        last_leaf_next = (leaf_next == 10'((1 << stages_next) - 1));
     end
-
-    assign trailing_ones = completed_low;
-    assign left_leaf     = !leaf[0];
-
-    logic last_leaf;
-
-    assign last_leaf = (leaf == 10'((1 << stages) - 1));
 
     // The read that follows a leaf is issued in the decision cycle itself,
     // through the pointers as the clone leaves them.
@@ -148,18 +151,34 @@ module part_sequencer #(
     logic       launch_stage3;
     logic       launch_node;
     logic       launch_root;
+    logic       launch_to_root;
     logic [3:0] launch_stage;
     logic [6:0] launch_words;
     logic [6:0] launch_addr;
+    logic [6:0] launch_addr_next;
+    logic [6:0] launch_write_base;
     logic       reader_live [LIST_SIZE];
+
+    assign launch_addr_next = (completed_stage_next == 4'd2 || completed_stage_next + 4'd1 == stages_next)
+                            ? 7'd0 : llr_base(completed_stage_next + 4'd1);
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            completed_low     <= completed_low_next;
+            completed_stage   <= completed_stage_next;
+            last_leaf         <= last_leaf_next;
+            launch_stage      <= completed_stage_next + 4'd1;
+            launch_words      <= 7'((1 << (completed_stage_next - 4'd3)) - 1);
+            launch_to_root    <= (completed_stage_next + 4'd1 == stages_next);
+            launch_addr       <= launch_addr_next;
+            launch_write_base <= llr_base(completed_stage_next);
+        end
+    end
 
     assign launch        = decided && !last_leaf && completed_stage >= 4'd2;
     assign launch_stage3 = launch && completed_stage == 4'd2;
     assign launch_node   = launch && completed_stage >= 4'd3;
-    assign launch_stage  = completed_stage + 4'd1;
-    assign launch_root   = launch_node && launch_stage == stages;
-    assign launch_words  = 7'((1 << (launch_stage - 4'd4)) - 1);
-    assign launch_addr   = (launch_stage3 || launch_root) ? 7'd0 : llr_base(launch_stage);
+    assign launch_root   = launch_node && launch_to_root;
 
     always_comb begin
         for (int path = 0; path < LIST_SIZE; path++) begin
@@ -169,6 +188,9 @@ module part_sequencer #(
 
     // frozen flags, eight per channel word
     logic [7:0] flags_current;
+    logic [7:0] flags_current_next;
+    logic       current_valid_next;
+    codeword_t  codeword_state_next;
     logic [7:0] flags_next;
     logic       current_valid;
     logic       next_valid;
@@ -186,11 +208,33 @@ module part_sequencer #(
     logic       node_issued;
     logic [1:0] slot;
     logic [6:0] task_word;
+    logic [3:0] node_stage_next;
+    logic       node_g_next;
+    logic       node_streamed_next;
+    logic [6:0] node_count_next;
+    logic       node_issued_next;
+    logic [6:0] task_word_next;
+
+    // node constants, registered with the node stage
     logic       node_root;
     logic [6:0] node_words;
+    logic [6:0] node_base;
+    logic [6:0] node_write_base;
+    logic       node_root_next;
+    logic [6:0] node_base_next;
 
-    assign node_root  = (node_stage == stages);
-    assign node_words = 7'((1 << (node_stage - 4'd4)) - 1);
+    assign node_root_next = (node_stage_next == stages_next);
+    assign node_base_next = llr_base(node_stage_next);
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            node_root       <= node_root_next;
+            node_words      <= 7'((1 << (node_stage_next - 4'd4)) - 1);
+            node_base       <= node_base_next;
+            node_write_base <= llr_base(node_stage_next - 4'd1);
+            task_word       <= task_word_next;
+        end
+    end
 
     // task pipeline
     logic       read_b;
@@ -228,16 +272,16 @@ module part_sequencer #(
 
     // bit-reversed word order of a g fed by the partial-sum unit
     always_comb begin
-        task_word = node_count;
-        if (node_streamed) begin
+        task_word_next = node_count_next;
+        if (node_streamed_next) begin
             for (int bit_index = 0; bit_index < 7; bit_index++) begin
-                task_word[bit_index] = (4'(bit_index) < node_stage - 4'd4)
-                    ? node_count[3'(node_stage - 4'd5 - 4'(bit_index))] : 1'b0;
+                task_word_next[bit_index] = (4'(bit_index) < node_stage_next - 4'd4)
+                    ? node_count_next[3'(node_stage_next - 4'd5 - 4'(bit_index))] : 1'b0;
             end
         end
     end
 
-    assign read_a_addr = node_root ? task_word : llr_base(node_stage) + task_word;
+    assign read_a_addr = node_root ? task_word : node_base + task_word;
 
     // A read may not pass the write still pending from the previous slot group.
     // When only the second read hits it, the word is taken from node_out of the
@@ -261,6 +305,31 @@ module part_sequencer #(
     end
 
     // pipeline registers
+    logic       stall_next;
+    logic       read_b_next;
+    logic       land_a_next;
+    logic       land_b_next;
+    logic       stage_low_next;
+    logic       stage_high_next;
+    logic       stage_write_next;
+
+    always_comb begin
+        read_b_next      = read_b;
+        land_a_next      = land_a;
+        land_b_next      = land_b;
+        stage_low_next   = stage_low;
+        stage_high_next  = stage_high;
+        stage_write_next = stage_write;
+        if (!stall) begin
+            read_b_next      = issue_a || launch_node;
+            land_a_next      = issue_a || launch_node;
+            land_b_next      = read_b;
+            stage_low_next   = land_b;
+            stage_high_next  = stage_low;
+            stage_write_next = stage_high;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_b      <= 1'b0;
@@ -269,43 +338,76 @@ module part_sequencer #(
             stage_low   <= 1'b0;
             stage_high  <= 1'b0;
             stage_write <= 1'b0;
-        end else if (!stall) begin
-            read_b      <= issue_a || launch_node;
-            land_a      <= issue_a || launch_node;
-            land_b      <= read_b;
-            stage_low   <= land_b;
-            stage_high  <= stage_low;
-            stage_write <= stage_high;
+        end else begin
+            read_b      <= read_b_next;
+            land_a      <= land_a_next;
+            land_b      <= land_b_next;
+            stage_low   <= stage_low_next;
+            stage_high  <= stage_high_next;
+            stage_write <= stage_write_next;
+        end
+    end
+
+    logic [6:0] read_b_addr_next;
+    logic       task_streamed_b_next;
+    logic       forward_land_b_next;
+    logic       channel_land_a_next;
+    logic       channel_land_b_next;
+    logic       task_g_low_next;
+    logic       task_g_high_next;
+    logic [6:0] write_addr_next;
+
+    always_comb begin
+        read_b_addr_next     = read_b_addr;
+        task_streamed_b_next = task_streamed_b;
+        forward_land_b_next  = forward_land_b;
+        channel_land_a_next  = channel_land_a;
+        channel_land_b_next  = channel_land_b;
+        task_g_low_next      = task_g_low;
+        task_g_high_next     = task_g_high;
+        write_addr_next      = write_addr;
+        if (!stall) begin
+            if (issue_a) begin
+                read_b_addr_next     = read_a_addr + node_words + 7'd1;
+                task_streamed_b_next = node_streamed;
+            end else if (launch_node) begin
+                read_b_addr_next     = launch_addr + launch_words + 7'd1;
+                task_streamed_b_next = (completed_stage >= 4'd4);
+            end
+            forward_land_b_next = read_b && task_forward_b;
+            channel_land_a_next = (issue_a && node_root) || launch_root;
+            channel_land_b_next = read_b && channel_b;
+            task_g_low_next     = task_g_b;
+            task_g_high_next    = task_g_low;
+            write_addr_next     = write_addr_high;
         end
     end
 
     always_ff @(posedge clk) begin
+        read_b_addr     <= read_b_addr_next;
+        task_streamed_b <= task_streamed_b_next;
+        forward_land_b  <= forward_land_b_next;
+        channel_land_a  <= channel_land_a_next;
+        channel_land_b  <= channel_land_b_next;
+        task_g_low      <= task_g_low_next;
+        task_g_high     <= task_g_high_next;
+        write_addr      <= write_addr_next;
         if (!stall) begin
             if (issue_a) begin
-                read_b_addr     <= read_a_addr + node_words + 7'd1;
-                task_g_b        <= node_g;
-                task_streamed_b <= node_streamed;
-                task_word_b     <= task_word;
-                write_addr_b    <= llr_base(node_stage - 4'd1) + task_word;
-                channel_b       <= node_root;
-                task_forward_b  <= forward_b;
+                task_g_b       <= node_g;
+                task_word_b    <= task_word;
+                write_addr_b   <= node_write_base + task_word;
+                channel_b      <= node_root;
+                task_forward_b <= forward_b;
             end else if (launch_node) begin
-                read_b_addr     <= launch_addr + launch_words + 7'd1;
-                task_g_b        <= 1'b1;
-                task_streamed_b <= (completed_stage >= 4'd4);
-                task_word_b     <= '0;
-                write_addr_b    <= llr_base(completed_stage);
-                channel_b       <= launch_root;
-                task_forward_b  <= 1'b0;
+                task_g_b       <= 1'b1;
+                task_word_b    <= '0;
+                write_addr_b   <= launch_write_base;
+                channel_b      <= launch_root;
+                task_forward_b <= 1'b0;
             end
-            forward_land_b  <= read_b && task_forward_b;
-            channel_land_a  <= (issue_a && node_root) || launch_root;
-            channel_land_b  <= read_b && channel_b;
-            task_g_low      <= task_g_b;
-            task_g_high     <= task_g_low;
             write_addr_low  <= write_addr_b;
             write_addr_high <= write_addr_low;
-            write_addr      <= write_addr_high;
         end
     end
 
@@ -334,23 +436,26 @@ module part_sequencer #(
     end
 
     // path memory ports
+    logic [6:0] path_address;
+    logic [6:0] path_address_next;
+
     always_comb begin
-        path_addr = read_a_addr;
+        path_address = read_a_addr;
         for (int path = 0; path < LIST_SIZE; path++) begin
             path_ce[path] = 1'b0;
             path_we[path] = 1'b0;
         end
         if (stage_write && !stall) begin
-            path_addr = write_addr;
+            path_address = write_addr;
             for (int path = 0; path < LIST_SIZE; path++) begin
                 path_ce[path] = path_live[path];
                 path_we[path] = path_live[path];
             end
         end else if (read_path) begin
             if (launch) begin
-                path_addr = launch_addr;
+                path_address = launch_addr;
             end else if (read_b) begin
-                path_addr = read_b_addr;
+                path_address = read_b_addr;
             end
             for (int path = 0; path < LIST_SIZE; path++) begin
                 for (int reader = 0; reader < LIST_SIZE; reader++) begin
@@ -361,6 +466,30 @@ module part_sequencer #(
             end
         end
     end
+
+    // The address is registered from the next state, one copy per memory
+    // (kept apart in synthesis like the controls). Leaf decisions only launch
+    // reads, so the launch address is taken for the whole of a decision.
+    always_comb begin
+        path_address_next = node_root_next ? task_word_next : node_base_next + task_word_next;
+        if (stage_write_next && !stall_next) begin
+            path_address_next = write_addr_next;
+        end else if (phase_next == DECIDE || phase_next == SORT) begin
+            path_address_next = launch_addr_next;
+        end else if (read_b_next) begin
+            path_address_next = read_b_addr_next;
+        end
+    end
+
+    (* keep *) logic [6:0] path_addr_copy [LIST_SIZE];
+
+    always_ff @(posedge clk) begin
+        for (int path = 0; path < LIST_SIZE; path++) begin
+            path_addr_copy[path] <= path_address_next;
+        end
+    end
+
+    assign path_addr = path_addr_copy;
 
     // channel buffer port: root reads, otherwise frozen flags
     assign root_reading = (issue_a && node_root) || (read_b && channel_b && !stall) || launch_root;
@@ -381,12 +510,6 @@ module part_sequencer #(
         end
     end
 
-    assign select_channel = channel_land_b;
-
-    // Path pairs load their first word as it lands. A root pair keeps it here,
-    // shared by every path, because its next pair lands before the PEs are done.
-    assign load_first    = land_a && !channel_land_a && !stall;
-
     // Channel bytes are {frozen flag, 7-bit two's complement LLR}. The paths
     // work in sign-magnitude, so the conversion is done once here for all.
     always_comb begin
@@ -402,12 +525,7 @@ module part_sequencer #(
             channel_first <= channel_llr;
         end
     end
-    assign load_operands = land_b && !stall;
-    assign second_from_node = forward_land_b;
-    assign load_single   = (phase == STAGE3_LOAD);
-    assign compute_low   = stage_low && !stall;
-    assign compute_high  = stage_high && !stall;
-    assign entry_pop     = land_b && task_streamed_b && !stall;
+    assign entry_pop = land_b && task_streamed_b && !stall;
 
     always_comb begin
         for (int path = 0; path < LIST_SIZE; path++) begin
@@ -421,33 +539,152 @@ module part_sequencer #(
         end
     end
 
-    always_comb begin
-        node_is_g = low_is_g;
-        if (stage3_from_node) begin
-            node_is_g = 1'b0;
-        end else if (stage_low) begin
-            node_is_g = task_g_low;
-        end else if (stage_high) begin
-            node_is_g = task_g_high;
-        end
-    end
+    // path unit controls
+    typedef struct packed {
+        logic       select_channel;
+        logic       load_first;
+        logic       load_operands;
+        logic       second_from_node;
+        logic       load_single;
+        logic       node_is_g;
+        logic       compute_low;
+        logic       compute_high;
+        logic       compute_stage3;
+        logic       stage3_from_node;
+        logic       compute_stage2;
+        logic       compute_leaf;
+        logic       decide_frozen;
+        logic       left_leaf;
+        logic [2:0] trailing_ones;
+    } path_controls_t;
 
-    // The stage-3 node that an operation at stage 4 has just produced is taken
-    // straight from node_out in its write cycle, which saves the memory round trip.
-    assign stage3_from_node = (phase == DRAIN) && (node_stage == 4'd4) && stage_write;
-    assign compute_stage3   = (phase == STAGE3_COMPUTE) || stage3_from_node;
-    assign compute_stage2 = (phase == STAGE2);
-    assign compute_leaf   = (phase == LEAF_LLR);
+    // The same function gives this cycle's controls and, from the next state,
+    // the next cycle's, which the per-path copies register.
+    function automatic path_controls_t controls_of(
+        input phase_t     phase_value,
+        input logic [3:0] node_stage_value,
+        input logic       stall_value,
+        input logic       land_a_value,
+        input logic       land_b_value,
+        input logic       channel_land_a_value,
+        input logic       channel_land_b_value,
+        input logic       forward_land_b_value,
+        input logic       stage_low_value,
+        input logic       stage_high_value,
+        input logic       stage_write_value,
+        input logic       task_g_low_value,
+        input logic       task_g_high_value,
+        input logic       low_is_g_value,
+        input logic       flag_ready_value,
+        input logic       frozen_value,
+        input logic       left_leaf_value,
+        input logic [2:0] completed_low_value
+    );
+        path_controls_t controls;
+
+        controls.select_channel   = channel_land_b_value;
+
+        // Path pairs load their first word as it lands. A root pair keeps it
+        // in channel_first, shared by every path, because its next pair lands
+        // before the PEs are done.
+        controls.load_first       = land_a_value && !channel_land_a_value && !stall_value;
+        controls.load_operands    = land_b_value && !stall_value;
+        controls.second_from_node = forward_land_b_value;
+        controls.load_single      = (phase_value == STAGE3_LOAD);
+        controls.compute_low      = stage_low_value && !stall_value;
+        controls.compute_high     = stage_high_value && !stall_value;
+
+        // The stage-3 node that an operation at stage 4 has just produced is
+        // taken straight from node_out in its write cycle, which saves the
+        // memory round trip.
+        controls.stage3_from_node = (phase_value == DRAIN) && (node_stage_value == 4'd4) && stage_write_value;
+        controls.compute_stage3   = (phase_value == STAGE3_COMPUTE) || controls.stage3_from_node;
+        controls.compute_stage2   = (phase_value == STAGE2);
+        controls.compute_leaf     = (phase_value == LEAF_LLR);
+
+        controls.node_is_g = low_is_g_value;
+        if (controls.stage3_from_node) begin
+            controls.node_is_g = 1'b0;
+        end else if (stage_low_value) begin
+            controls.node_is_g = task_g_low_value;
+        end else if (stage_high_value) begin
+            controls.node_is_g = task_g_high_value;
+        end
+
+        controls.decide_frozen = (phase_value == DECIDE) && flag_ready_value && frozen_value;
+        controls.left_leaf     = left_leaf_value;
+        controls.trailing_ones = completed_low_value;
+        return controls;
+    endfunction
 
     // leaf decisions
-    logic flag_ready;
-    logic frozen;
+    logic           flag_ready;
+    logic           frozen;
+    logic           flag_ready_next;
+    logic           frozen_next;
+    path_controls_t controls;
+    path_controls_t controls_next;
 
     // Decisions wait for the previous frame's codeword pass, which still reads
     // the partial-sum registers and takes the metrics.
-    assign flag_ready    = current_valid && (codeword_state == CODEWORD_IDLE);
-    assign frozen        = flags_current[leaf[2:0]];
-    assign decide_frozen = (phase == DECIDE) && flag_ready && frozen;
+    assign flag_ready      = current_valid && (codeword_state == CODEWORD_IDLE);
+    assign frozen          = flags_current[leaf[2:0]];
+    assign stall_next      = land_b_next && task_streamed_b_next && !entry_valid_next;
+    assign flag_ready_next = current_valid_next && (codeword_state_next == CODEWORD_IDLE);
+    assign frozen_next     = flags_current_next[leaf_next[2:0]];
+
+    assign controls = controls_of(phase, node_stage, stall, land_a, land_b, channel_land_a, channel_land_b,
+                                  forward_land_b, stage_low, stage_high, stage_write, task_g_low, task_g_high,
+                                  low_is_g, flag_ready, frozen, !leaf[0], completed_low);
+
+    assign controls_next = controls_of(phase_next, node_stage_next, stall_next, land_a_next, land_b_next,
+                                       channel_land_a_next, channel_land_b_next, forward_land_b_next,
+                                       stage_low_next, stage_high_next, stage_write_next, task_g_low_next,
+                                       task_g_high_next, low_is_g_next, flag_ready_next, frozen_next,
+                                       !leaf_next[0], completed_low_next);
+
+    // Every path unit gets its own copy, placed beside it, so that no control
+    // register drives all the paths across the two memory columns. Synthesis
+    // must not merge the copies back into one. read_slang drops the keep on
+    // the way to the flops, so the synthesis script has to mark them keep.
+    (* keep *) path_controls_t path_controls [LIST_SIZE];
+
+    // The next state above leaves out the reset, so that rst_n stays off
+    // these paths, and the copies take the state after a reset instead.
+    path_controls_t controls_after_reset;
+
+    assign controls_after_reset = controls_of(IDLE, node_stage, 1'b0, 1'b0, 1'b0, channel_land_a_next,
+                                              channel_land_b_next, forward_land_b_next, 1'b0, 1'b0, 1'b0,
+                                              task_g_low_next, task_g_high_next, low_is_g, 1'b0, frozen,
+                                              !leaf[0], completed_low);
+
+    always_ff @(posedge clk) begin
+        for (int path = 0; path < LIST_SIZE; path++) begin
+            path_controls[path] <= rst_n ? controls_next : controls_after_reset;
+        end
+    end
+
+    always_comb begin
+        for (int path = 0; path < LIST_SIZE; path++) begin
+            select_channel[path]     = path_controls[path].select_channel;
+            load_first[path]         = path_controls[path].load_first;
+            load_operands[path]      = path_controls[path].load_operands;
+            second_from_node[path]   = path_controls[path].second_from_node;
+            load_single[path]        = path_controls[path].load_single;
+            node_is_g[path]          = path_controls[path].node_is_g;
+            compute_low[path]        = path_controls[path].compute_low;
+            compute_high[path]       = path_controls[path].compute_high;
+            compute_stage3[path]     = path_controls[path].compute_stage3;
+            stage3_from_node[path]   = path_controls[path].stage3_from_node;
+            compute_stage2[path]     = path_controls[path].compute_stage2;
+            compute_leaf[path]       = path_controls[path].compute_leaf;
+            path_decide_frozen[path] = path_controls[path].decide_frozen;
+            left_leaf[path]          = path_controls[path].left_leaf;
+            trailing_ones[path]      = path_controls[path].trailing_ones;
+        end
+    end
+
+    assign decide_frozen = controls.decide_frozen;
     assign decide_info   = (phase == DECIDE) && flag_ready && !frozen;
     assign decided       = decide_frozen || ((phase == SORT) && clone);
     assign advance_flags = decided && (leaf[2:0] == 3'd7);
@@ -470,143 +707,170 @@ module part_sequencer #(
     assign llr_write_stage = launch_node ? completed_stage : node_stage - 4'd1;
 
     // walk
+    always_comb begin
+        phase_next = phase;
+        decode_select_next = decode_select;
+        stages_next = stages;
+        leaf_next = leaf;
+        node_stage_next = node_stage;
+        node_g_next = node_g;
+        node_streamed_next = node_streamed;
+        node_count_next = node_count;
+        node_issued_next = node_issued;
+        low_is_g_next = low_is_g;
+
+        case (phase)
+            IDLE: begin
+                if (buffer_full[decode_select]) begin
+                    phase_next = INIT;
+                    stages_next = buffer_stages[decode_select];
+                end
+            end
+            INIT: begin
+                leaf_next = '0;
+                node_stage_next = stages;
+                node_g_next = 1'b0;
+                node_streamed_next = 1'b0;
+                node_count_next = '0;
+                node_issued_next = 1'b0;
+                phase_next = MEMORY;
+            end
+            MEMORY: begin
+                if (issue_a) begin
+                    node_count_next = node_count + 7'd1;
+                    if (node_count == node_words) begin
+                        node_issued_next = 1'b1;
+                    end
+                end
+                if (node_issued && !stall && (node_root ? !read_b : last_slot)) begin
+                    if (node_root || node_stage == 4'd4) begin
+                        phase_next = DRAIN;
+                    end else begin
+                        node_stage_next = node_stage - 4'd1;
+                        node_g_next = 1'b0;
+                        node_streamed_next = 1'b0;
+                        node_count_next = '0;
+                        node_issued_next = 1'b0;
+                    end
+                end
+            end
+            DRAIN: begin
+                if (node_stage == 4'd4) begin
+                    if (controls.stage3_from_node) begin
+                        phase_next = STAGE2;
+                        low_is_g_next = 1'b0;
+                    end
+                end else if (!pipeline_busy) begin
+                    phase_next = MEMORY;
+                    node_stage_next = node_stage - 4'd1;
+                    node_g_next = 1'b0;
+                    node_streamed_next = 1'b0;
+                    node_count_next = '0;
+                    node_issued_next = 1'b0;
+                end
+            end
+            STAGE3_LOAD: begin
+                phase_next = STAGE3_COMPUTE;
+            end
+            STAGE3_COMPUTE: begin
+                phase_next = STAGE2;
+                low_is_g_next = 1'b0;
+            end
+            STAGE2: begin
+                phase_next = LEAF_LLR;
+            end
+            LEAF_LLR: begin
+                phase_next = DECIDE;
+            end
+            DECIDE: begin
+                if (decide_info) begin
+                    phase_next = SORT;
+                end
+            end
+            default: ;
+        endcase
+
+        if (decided) begin
+            leaf_next = leaf + 10'd1;
+            if (last_leaf) begin
+                phase_next = FINISH;
+            end else begin
+                case (completed_stage)
+                    4'd0: begin
+                        phase_next = DECIDE;
+                    end
+                    4'd1: begin
+                        phase_next = STAGE2;
+                        low_is_g_next = 1'b1;
+                    end
+                    4'd2: begin
+                        phase_next = STAGE3_LOAD;
+                        low_is_g_next = 1'b1;
+                    end
+                    default: begin
+                        phase_next = MEMORY;
+                        node_stage_next = launch_stage;
+                        node_g_next = 1'b1;
+                        node_streamed_next = (completed_stage >= 4'd4);
+                        node_count_next = 7'd1;
+                        node_issued_next = (launch_words == '0);
+                    end
+                endcase
+            end
+        end
+
+        if (phase == FINISH) begin
+            phase_next = IDLE;
+            decode_select_next = ~decode_select;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             phase         <= IDLE;
             decode_select <= 1'b0;
-            node_issued     <= 1'b0;
+            node_issued   <= 1'b0;
         end else begin
-            case (phase)
-                IDLE: begin
-                    if (buffer_full[decode_select]) begin
-                        phase  <= INIT;
-                        stages <= buffer_stages[decode_select];
-                    end
-                end
-                INIT: begin
-                    leaf          <= '0;
-                    node_stage    <= stages;
-                    node_g        <= 1'b0;
-                    node_streamed <= 1'b0;
-                    node_count    <= '0;
-                    node_issued   <= 1'b0;
-                    phase         <= MEMORY;
-                end
-                MEMORY: begin
-                    if (issue_a) begin
-                        node_count <= node_count + 7'd1;
-                        if (node_count == node_words) begin
-                            node_issued <= 1'b1;
-                        end
-                    end
-                    if (node_issued && !stall && (node_root ? !read_b : last_slot)) begin
-                        if (node_root || node_stage == 4'd4) begin
-                            phase <= DRAIN;
-                        end else begin
-                            node_stage    <= node_stage - 4'd1;
-                            node_g        <= 1'b0;
-                            node_streamed <= 1'b0;
-                            node_count    <= '0;
-                            node_issued   <= 1'b0;
-                        end
-                    end
-                end
-                DRAIN: begin
-                    if (node_stage == 4'd4) begin
-                        if (stage3_from_node) begin
-                            phase    <= STAGE2;
-                            low_is_g <= 1'b0;
-                        end
-                    end else if (!pipeline_busy) begin
-                        phase         <= MEMORY;
-                        node_stage    <= node_stage - 4'd1;
-                        node_g        <= 1'b0;
-                        node_streamed <= 1'b0;
-                        node_count    <= '0;
-                        node_issued   <= 1'b0;
-                    end
-                end
-                STAGE3_LOAD: begin
-                    phase <= STAGE3_COMPUTE;
-                end
-                STAGE3_COMPUTE: begin
-                    phase    <= STAGE2;
-                    low_is_g <= 1'b0;
-                end
-                STAGE2: begin
-                    phase <= LEAF_LLR;
-                end
-                LEAF_LLR: begin
-                    phase <= DECIDE;
-                end
-                DECIDE: begin
-                    if (decide_info) begin
-                        phase <= SORT;
-                    end
-                end
-                default: ;
-            endcase
-
-            if (decided) begin
-                leaf <= leaf + 10'd1;
-                if (last_leaf) begin
-                    phase <= FINISH;
-                end else begin
-                    case (completed_stage)
-                        4'd0: begin
-                            phase <= DECIDE;
-                        end
-                        4'd1: begin
-                            phase    <= STAGE2;
-                            low_is_g <= 1'b1;
-                        end
-                        4'd2: begin
-                            phase    <= STAGE3_LOAD;
-                            low_is_g <= 1'b1;
-                        end
-                        default: begin
-                            phase         <= MEMORY;
-                            node_stage    <= launch_stage;
-                            node_g        <= 1'b1;
-                            node_streamed <= (completed_stage >= 4'd4);
-                            node_count    <= 7'd1;
-                            node_issued   <= (launch_words == '0);
-                        end
-                    endcase
-                end
-            end
-
-            if (phase == FINISH) begin
-                phase         <= IDLE;
-                decode_select <= ~decode_select;
-            end
+            phase         <= phase_next;
+            decode_select <= decode_select_next;
+            stages        <= stages_next;
+            leaf          <= leaf_next;
+            node_stage    <= node_stage_next;
+            node_g        <= node_g_next;
+            node_streamed <= node_streamed_next;
+            node_count    <= node_count_next;
+            node_issued   <= node_issued_next;
+            low_is_g      <= low_is_g_next;
         end
     end
 
     // codeword pass of the finished frame, overlapping the next frame's first descent
+    always_comb begin
+        codeword_state_next = codeword_state;
+        case (codeword_state)
+            CODEWORD_IDLE: begin
+                if (phase == FINISH) begin
+                    codeword_state_next = CODEWORD_PENDING;
+                end
+            end
+            CODEWORD_PENDING: begin
+                if (codeword_start) begin
+                    codeword_state_next = CODEWORD_RUN;
+                end
+            end
+            CODEWORD_RUN: begin
+                if (!sum_busy) begin
+                    codeword_state_next = CODEWORD_IDLE;
+                end
+            end
+            default: codeword_state_next = CODEWORD_IDLE;
+        endcase
+    end
+
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            codeword_state <= CODEWORD_IDLE;
-        end else begin
-            case (codeword_state)
-                CODEWORD_IDLE: begin
-                    if (phase == FINISH) begin
-                        codeword_state  <= CODEWORD_PENDING;
-                        codeword_stages <= stages;
-                    end
-                end
-                CODEWORD_PENDING: begin
-                    if (codeword_start) begin
-                        codeword_state <= CODEWORD_RUN;
-                    end
-                end
-                CODEWORD_RUN: begin
-                    if (!sum_busy) begin
-                        codeword_state <= CODEWORD_IDLE;
-                    end
-                end
-                default: codeword_state <= CODEWORD_IDLE;
-            endcase
+        codeword_state <= rst_n ? codeword_state_next : CODEWORD_IDLE;
+        if (rst_n && codeword_state == CODEWORD_IDLE && phase == FINISH) begin
+            codeword_stages <= stages;
         end
     end
 
@@ -637,36 +901,45 @@ module part_sequencer #(
         end
     end
 
+    always_comb begin
+        flags_current_next = flags_current;
+        current_valid_next = current_valid;
+        if (phase == INIT) begin
+            current_valid_next = 1'b0;
+        end else if (advance_flags) begin
+            flags_current_next = flags_next;
+            current_valid_next = next_valid;
+            if (fetch_landing && !next_valid) begin
+                flags_current_next = fetched_flags;
+                current_valid_next = 1'b1;
+            end
+        end else if (fetch_landing && !current_valid) begin
+            flags_current_next = fetched_flags;
+            current_valid_next = 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
+        if (rst_n) begin
+            flags_current <= flags_current_next;
+        end
+        current_valid <= rst_n && current_valid_next;
         if (!rst_n || phase == INIT) begin
-            current_valid <= 1'b0;
-            next_valid    <= 1'b0;
-            fetch_group   <= '0;
+            next_valid  <= 1'b0;
+            fetch_group <= '0;
         end else begin
             if (fetch_issue) begin
                 fetch_group <= fetch_group + 8'd1;
             end
             if (advance_flags) begin
-                flags_current <= flags_next;
-                current_valid <= next_valid;
-                next_valid    <= 1'b0;
-                if (fetch_landing) begin
-                    if (next_valid) begin
-                        flags_next <= fetched_flags;
-                        next_valid <= 1'b1;
-                    end else begin
-                        flags_current <= fetched_flags;
-                        current_valid <= 1'b1;
-                    end
-                end
-            end else if (fetch_landing) begin
-                if (!current_valid) begin
-                    flags_current <= fetched_flags;
-                    current_valid <= 1'b1;
-                end else begin
+                next_valid <= 1'b0;
+                if (fetch_landing && next_valid) begin
                     flags_next <= fetched_flags;
                     next_valid <= 1'b1;
                 end
+            end else if (fetch_landing && current_valid) begin
+                flags_next <= fetched_flags;
+                next_valid <= 1'b1;
             end
         end
     end
@@ -705,7 +978,13 @@ module part_sequencer #(
             end
             assert (!entry_pop || entry_index == task_word_b)
                 else $error("partial sums out of step with the g");
-            assert (!path_read_q || land_a || land_b || load_single)
+            for (int path = 0; path < LIST_SIZE; path++) begin
+                assert (path_controls[path] == controls)
+                    else $error("path %0d controls out of step", path);
+                assert (!path_ce[path] || path_addr[path] == path_address)
+                    else $error("path memory %0d address out of step", path);
+            end
+            assert (!path_read_q || land_a || land_b || controls.load_single)
                 else $error("path memory read with no consumer");
             assert (!channel_read_q || fetch_landing || channel_land_a || channel_land_b)
                 else $error("channel buffer read with no consumer");

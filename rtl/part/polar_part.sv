@@ -186,7 +186,7 @@ module polar_part #(
     // path memories
     logic        path_ce [LIST_SIZE];
     logic        path_we [LIST_SIZE];
-    logic [6:0]  path_addr;
+    logic [6:0]  path_addr [LIST_SIZE];
     logic [63:0] path_rdata [LIST_SIZE];
     logic [63:0] node_out [LIST_SIZE];
 
@@ -195,7 +195,7 @@ module polar_part #(
             .clk         (clk),
             .ce          (path_ce[path]),
             .we          (path_we[path]),
-            .addr        (path_addr),
+            .addr        (path_addr[path]),
             .wdata       (node_out[path]),
             .rdata       (path_rdata[path]),
             .bist_select (bist_select),
@@ -299,24 +299,25 @@ module polar_part #(
     );
 
     // sequencer
-    logic       select_channel;
+    logic       select_channel [LIST_SIZE];
     logic [63:0] channel_first;
     logic [63:0] channel_llr;
-    logic       load_first;
-    logic       load_operands;
-    logic       second_from_node;
-    logic       load_single;
+    logic       load_first [LIST_SIZE];
+    logic       load_operands [LIST_SIZE];
+    logic       second_from_node [LIST_SIZE];
+    logic       load_single [LIST_SIZE];
     logic [7:0] operand_sums [LIST_SIZE];
-    logic       node_is_g;
-    logic       compute_low;
-    logic       compute_high;
-    logic       compute_stage3;
-    logic       stage3_from_node;
-    logic       compute_stage2;
-    logic       compute_leaf;
+    logic       node_is_g [LIST_SIZE];
+    logic       compute_low [LIST_SIZE];
+    logic       compute_high [LIST_SIZE];
+    logic       compute_stage3 [LIST_SIZE];
+    logic       stage3_from_node [LIST_SIZE];
+    logic       compute_stage2 [LIST_SIZE];
+    logic       compute_leaf [LIST_SIZE];
     logic       decide_frozen;
-    logic       left_leaf;
-    logic [2:0] trailing_ones;
+    logic       path_decide_frozen [LIST_SIZE];
+    logic       left_leaf [LIST_SIZE];
+    logic [2:0] trailing_ones [LIST_SIZE];
     logic [7:0] stage3_sums [LIST_SIZE];
     logic [7:0] stage3_left [LIST_SIZE];
     logic       frame_start;
@@ -330,6 +331,7 @@ module polar_part #(
     logic       entry_pop;
     logic       sum_busy;
     logic       entry_valid;
+    logic       entry_valid_next;
     logic [6:0] entry_index;
     logic [7:0] entry_sums [LIST_SIZE];
     logic       soft_busy;
@@ -373,11 +375,12 @@ module polar_part #(
         .stage3_from_node (stage3_from_node),
         .compute_stage2  (compute_stage2),
         .compute_leaf    (compute_leaf),
-        .decide_frozen   (decide_frozen),
+        .path_decide_frozen (path_decide_frozen),
         .left_leaf       (left_leaf),
         .trailing_ones   (trailing_ones),
         .stage3_left     (stage3_left),
         .frame_start     (frame_start),
+        .decide_frozen   (decide_frozen),
         .decide_info     (decide_info),
         .clone           (clone),
         .clone_valid     (clone_valid),
@@ -388,6 +391,7 @@ module polar_part #(
         .entry_pop       (entry_pop),
         .sum_busy       (sum_busy),
         .entry_valid     (entry_valid),
+        .entry_valid_next (entry_valid_next),
         .entry_index     (entry_index),
         .entry_sums      (entry_sums),
         .soft_busy       (soft_busy),
@@ -411,25 +415,25 @@ module polar_part #(
             .crossbar_word        (crossbar_word[path]),
             .channel_word         (channel_llr),
             .channel_first        (channel_first),
-            .select_channel       (select_channel),
-            .load_first           (load_first),
-            .load_operands        (load_operands),
-            .second_from_node     (second_from_node),
-            .load_single          (load_single),
+            .select_channel       (select_channel[path]),
+            .load_first           (load_first[path]),
+            .load_operands        (load_operands[path]),
+            .second_from_node     (second_from_node[path]),
+            .load_single          (load_single[path]),
             .operand_partial_sums (operand_sums[path]),
-            .node_is_g              (node_is_g),
-            .compute_low          (compute_low),
-            .compute_high         (compute_high),
-            .compute_stage3       (compute_stage3),
-            .stage3_from_node     (stage3_from_node),
-            .compute_stage2       (compute_stage2),
-            .compute_leaf         (compute_leaf),
-            .decide_frozen        (decide_frozen),
+            .node_is_g              (node_is_g[path]),
+            .compute_low          (compute_low[path]),
+            .compute_high         (compute_high[path]),
+            .compute_stage3       (compute_stage3[path]),
+            .stage3_from_node     (stage3_from_node[path]),
+            .compute_stage2       (compute_stage2[path]),
+            .compute_leaf         (compute_leaf[path]),
+            .decide_frozen        (path_decide_frozen[path]),
             .clone                (clone),
             .clone_parent         (clone_parent[path]),
             .clone_bit            (clone_bit[path]),
-            .left_leaf            (left_leaf),
-            .trailing_ones        (trailing_ones),
+            .left_leaf            (left_leaf[path]),
+            .trailing_ones        (trailing_ones[path]),
             .clone_state_in       (clone_state),
             .clone_state          (clone_state[path]),
             .node_out             (node_out[path]),
@@ -484,6 +488,7 @@ module polar_part #(
         .codeword_reading (codeword_read_ce),
         .pairs_written  (pairs_written),
         .entry_valid    (entry_valid),
+        .entry_valid_next (entry_valid_next),
         .entry_index    (entry_index),
         .entry_sums     (entry_sums),
         .entry_pop      (entry_pop)

@@ -211,7 +211,7 @@ module polar_part_unit_tb #(
             version_count++;
             for (int path = 0; path < LIST_SIZE; path++) begin
                 if (dut.path_we[path]) begin
-                    stage = llr_stage(dut.path_addr);
+                    stage = llr_stage(dut.path_addr[path]);
                     llr_version[path][stage] = 8 * version_count + path;
                     llr_memory_version[path][stage] = 8 * version_count + path;
                 end
