@@ -988,9 +988,10 @@ module part_sequencer #(
                 else $error("path memory read with no consumer");
             assert (!channel_read_q || fetch_landing || channel_land_a || channel_land_b)
                 else $error("channel buffer read with no consumer");
-            // loop_cycles counts from the decision as cycle 1, and the read issued
-            // now lands in the PE registers one cycle later.
-            assert (!((path_read || root_reading) && loop_cycles != '0) || loop_cycles <= 4'd5)
+            // The decision is cycle 1 and loop_cycles is 1 in cycle 2, so a read
+            // issued with loop_cycles at k lands in the PE registers in cycle
+            // k + 2. Six cycles allow k up to 4.
+            assert (!((path_read || root_reading) && loop_cycles != '0) || loop_cycles <= 4'd4)
                 else $error("pointer loop longer than six cycles");
         end
     end
