@@ -25,7 +25,7 @@
       "+test=early_load",
       "+test=reset_mid",
       "+test=bist",
-      "+test=bist_fault +sram_fault=g_path_memory[3],u_codeword_memory +bist_diagnosis=808",
+      "+test=bist_fault +sram_fault=g_path_memory[3],g_channel_buffer[1],u_codeword_memory +bist_diagnosis=a08",
       "+test=bist_reset",
       "+test=ijtag_reset",
       "+test=clock_request"

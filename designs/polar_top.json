@@ -16,7 +16,7 @@
     "top": "polar_top_tb",
     "files": ["tb/polar_top_tb.sv"],
     "inc": ["tb"],
-    "data": ["tests/cases/top_smoke", "tests/cases/top_load", "tests/cases/top_mixed"],
+    "data": ["tests/cases/top_smoke", "tests/cases/top_load", "tests/cases/top_mixed", "tests/cases/top_lengths"],
     "seconds": 9,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -147,6 +147,18 @@ def top_mixed(rng):
     return frames
 
 
+def top_lengths(rng):
+    # Round robin over eight enabled partitions gives every partition one
+    # frame at n = 8 and one at n = 9, the lengths that the other top sets
+    # leave out.
+    frames = []
+    for index in range(16):
+        n = 8 if index < 8 else 9
+        information_bits = (1 << (n - 1)) - 12 * (index % 8)
+        frames.append(Frame(0x700 + index, n, constructed(n, information_bits), rng))
+    return frames
+
+
 SETS = {
     "part_smoke": (part_smoke, 11),
     "part_mixed": (part_mixed, 12),
@@ -154,6 +166,7 @@ SETS = {
     "top_smoke": (top_smoke, 14),
     "top_load": (top_load, 15),
     "top_mixed": (top_mixed, 16),
+    "top_lengths": (top_lengths, 17),
 }
 
 

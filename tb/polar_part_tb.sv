@@ -470,16 +470,17 @@ module polar_part_tb;
         bist_window = 1'b0;
     endtask
 
-    task automatic check_diagnosis(input logic [11:0] expected);
+    // run keeps its present value, so no new BIST is requested
+    task automatic check_diagnosis(input logic [11:0] expected, input bit run = 1'b1);
         logic [31:0] read_bits;
         logic [11:0] diagnosis;
 
-        segment_scan(SEGMENT_OPEN, segment_bits(1'b1, 1'b1, 1'b1), read_bits);
-        segment_scan(SEGMENT_NESTED, segment_bits(1'b1, 1'b1, 1'b1), read_bits);
+        segment_scan(SEGMENT_OPEN, segment_bits(1'b1, run, 1'b1), read_bits);
+        segment_scan(SEGMENT_NESTED, segment_bits(1'b1, run, 1'b1), read_bits);
         diagnosis = diagnosis_register(read_bits);
         if (read_bits[9] !== 1'b1) fail("nested SIB does not open");
         if (diagnosis !== expected) fail($sformatf("diagnosis %h, expected %h", diagnosis, expected));
-        segment_scan(SEGMENT_NESTED, segment_bits(1'b1, 1'b1, 1'b0), read_bits);
+        segment_scan(SEGMENT_NESTED, segment_bits(1'b1, run, 1'b0), read_bits);
     endtask
 
     task automatic close_segment(input int length);
@@ -589,10 +590,15 @@ module polar_part_tb;
             fail("run was not set during the frame load");
         end
 
+        // done and the clean fail flags hold through later decoding
         source_gap_percent = 0;
-        close_segment(SEGMENT_OPEN);
+        read_bist(1'b0, status);
         send_frames(0, 2);
         wait_completed(3);
+        read_bist(1'b0, status);
+        if (status[3:1] !== 3'b010) fail($sformatf("BIST status %b after decoding", status[3:0]));
+        check_diagnosis(12'h000, 1'b0);
+        close_segment(SEGMENT_OPEN);
         finish_idle();
     endtask
 
@@ -645,11 +651,69 @@ module polar_part_tb;
         finish_idle();
     endtask
 
+    // Capture, shift and update with ijtag_select low, which the segment
+    // must ignore. Twelve shifts would carry a stray bit past the BIST
+    // register into the nested SIB cell, which drives ijtag_so.
+    task automatic pulse_unselected(input string step, input logic held_so);
+        @(negedge tck);
+        ijtag_select = 1'b0;
+        ijtag_capture = step == "capture";
+        ijtag_shift = step == "shift";
+        ijtag_update = step == "update";
+        ijtag_si = ~held_so;
+        repeat (12) begin
+            @(negedge tck);
+            if (ijtag_so !== held_so) fail($sformatf("IJTAG segment takes %s while not selected", step));
+            if (bist_clock_request !== 1'b0) fail($sformatf("run set by %s while not selected", step));
+        end
+        ijtag_capture = 1'b0;
+        ijtag_shift = 1'b0;
+        ijtag_update = 1'b0;
+        ijtag_si = 1'b0;
+        @(negedge tck);
+        if (ijtag_so !== held_so) fail($sformatf("IJTAG segment takes %s while not selected", step));
+    endtask
+
+    task automatic check_unselected();
+        logic [31:0] read_bits;
+
+        // closed segment, with a 1 shifted into the SIB cell and no update
+        @(negedge tck);
+        ijtag_select = 1'b1;
+        ijtag_shift = 1'b1;
+        ijtag_si = 1'b1;
+        @(negedge tck);
+        ijtag_select = 1'b0;
+        ijtag_shift = 1'b0;
+        ijtag_si = 1'b0;
+        @(negedge tck);
+        if (ijtag_so !== 1'b1) fail("SIB cell does not shift");
+        pulse_unselected("capture", 1'b1);
+        pulse_unselected("shift", 1'b1);
+        pulse_unselected("update", 1'b1);
+        segment_scan(SEGMENT_CLOSED, '0, read_bits);
+        if (read_bits[0] !== 1'b0) fail("SIB opened while not selected");
+
+        // open segment with run at 0: stray shifts would carry ones into run
+        open_segment();
+        @(negedge tck);
+        if (ijtag_so !== 1'b0) fail("nested SIB cell is not 0");
+        pulse_unselected("shift", 1'b0);
+        pulse_unselected("update", 1'b0);
+        pulse_unselected("capture", 1'b0);
+        segment_scan(SEGMENT_OPEN, segment_bits(1'b0, 1'b0, 1'b0), read_bits);
+        if (read_bits[0] !== 1'b1 || bist_register(read_bits) !== 8'b0101_0000 || read_bits[9] !== 1'b0) begin
+            fail($sformatf("open segment reads %b after unselected pulses", read_bits[9:0]));
+        end
+        segment_scan(SEGMENT_CLOSED, '0, read_bits);
+    endtask
+
     task automatic run_ijtag_reset();
         logic [7:0] status;
         logic [31:0] read_bits;
 
         load_cases("part_smoke", 1'b0);
+        check_unselected();
         open_segment();
         segment_scan(SEGMENT_OPEN, segment_bits(1'b1, 1'b0, 1'b1), read_bits);
 

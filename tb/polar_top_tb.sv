@@ -4,7 +4,7 @@ module polar_top_tb;
 
     `include "polar_cases.svh"
 
-    localparam int RESET_EDGES = 16;
+    localparam int RESET_EDGES = 64;
     localparam int REG_RESET_EDGES = 4;
     localparam real TAP_RESET_NS = 20.0;
     // rst_n reaches the core through a two-stage synchroniser, so the core
@@ -723,6 +723,51 @@ module polar_top_tb;
         end while (!(busy_seen && status[2] === 1'b1));
     endtask
 
+    // Opens every SIB and every nested SIB, checks that each partition's
+    // BIST register and diagnosis register read their idle values, and
+    // closes the network again.
+    task automatic check_every_segment();
+        logic [255:0] write_bits;
+        logic [255:0] read_bits;
+        logic [7:0] status;
+        logic [11:0] diagnosis;
+        int offset;
+
+        for (int step = 0; step < 3; step++) begin
+            write_bits = '0;
+            for (int index = 0; index < PARTITIONS; index++) begin
+                offset = segment_offset(index);
+                write_bits[offset] = step < 2;
+                if (step == 1) write_bits[offset + 9] = 1'b1;
+            end
+            tap_shift(1'b0, network_length(), write_bits, read_bits);
+
+            for (int index = 0; index < PARTITIONS; index++) begin
+                offset = segment_offset(index);
+                if (read_bits[offset] !== (step > 0)) begin
+                    fail($sformatf("SIB of partition %0d captures %b", index, read_bits[offset]));
+                end
+                if (step > 0) begin
+                    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+                        status[bit_index] = read_bits[offset + 8 - bit_index];
+                    end
+                    if (status !== 8'b0101_0000 || read_bits[offset + 9] !== (step == 2)) begin
+                        fail($sformatf("partition %0d BIST register %b, nested SIB %b", index, status, read_bits[offset + 9]));
+                    end
+                end
+                if (step == 2) begin
+                    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+                        diagnosis[bit_index] = read_bits[offset + 21 - bit_index];
+                    end
+                    if (diagnosis !== 12'h000) fail($sformatf("partition %0d diagnosis %h before any BIST", index, diagnosis));
+                end
+            end
+            for (int index = 0; index < PARTITIONS; index++) begin
+                segment_length[index] = step == 0 ? 10 : step == 1 ? 22 : 1;
+            end
+        end
+    endtask
+
     task automatic clear_network();
         logic [7:0] status;
         logic [11:0] diagnosis;
@@ -748,11 +793,14 @@ module polar_top_tb;
 
     // Runs
     task automatic run_frames(input string set, input int source_gap, input int sink_percent);
+        int done;
+
         load_cases(set, 1'b1);
         source_gap_percent = source_gap;
         sink_ready_percent = sink_percent;
+        done = frames_completed;
         send_frames(0, case_frame_total);
-        wait_completed(case_frame_total);
+        wait_completed(done + case_frame_total);
     endtask
 
     // Throughput counts whole rounds of the eight partitions: from the first
@@ -996,6 +1044,7 @@ module polar_top_tb;
         tap_instruction(IR_IJTAG);
         tap_shift(1'b0, 8, '0, read_bits);
         if (read_bits[7:0] !== 8'h00) fail("closed SIBs capture 1");
+        check_every_segment();
         run_bist_on(BIST_PARTITION, status);
         if (status[3] !== 1'b0) fail("BIST reports a failure on good macros");
         ijtag_scan(BIST_PARTITION, 1'b1, 1'b1, 1'b1, status, diagnosis);
@@ -1005,9 +1054,18 @@ module polar_top_tb;
         clear_network();
         tap_shift(1'b0, 8, '0, read_bits);
 
-        // the partitions decode afterwards
+        // the partitions decode afterwards, and the tested one keeps done
+        // and its clean fail flags through its own frames
         run_frames("top_smoke", 0, 100);
+        send_frames(case_frame_total, PARTITIONS);
+        wait_completed(frames_completed + PARTITIONS);
         expect_register(ADDRESS_STATUS, 32'h700, 32'h600);
+        ijtag_scan(BIST_PARTITION, 1'b1, 1'b0, 1'b0, status, diagnosis);
+        ijtag_scan(BIST_PARTITION, 1'b1, 1'b0, 1'b1, status, diagnosis);
+        ijtag_scan(BIST_PARTITION, 1'b1, 1'b0, 1'b1, status, diagnosis);
+        if (status[3:0] !== 4'b0100) fail($sformatf("BIST status %b after decoding", status[3:0]));
+        if (diagnosis !== 12'h000) fail($sformatf("diagnosis %h after decoding", diagnosis));
+        clear_network();
     endtask
 
     // +sram_fault names faulty macro instances, +bist_diagnosis the flags
@@ -1202,6 +1260,7 @@ module polar_top_tb;
             "smoke":          begin
                                   pass_mode = PASS_PATTERN;
                                   run_frames("top_smoke", 20, 70);
+                                  run_frames("top_lengths", 20, 70);
                               end
             "order":          run_order();
             "passbus":        run_passbus();
