@@ -9,6 +9,7 @@ module part_soft_output #(
 ) (
     input  logic        clk,
     input  logic        port_clk,
+    input  logic        scan_en,
     input  logic        rst_n,
 
     input  logic        load,
@@ -154,12 +155,14 @@ module part_soft_output #(
                     state <= FORM;
                 end
                 FORM: begin
-                    state <= HOLD;
+                    if (!result_valid) begin
+                        state <= HOLD;
+                    end
                 end
                 HOLD: begin
-                    if (result_ready && last_beat) begin
+                    if (last_beat) begin
                         state <= IDLE;
-                    end else if (result_ready) begin
+                    end else begin
                         state <= READ_LOW;
                     end
                 end
@@ -194,33 +197,50 @@ module part_soft_output #(
         if (state == LAND) begin
             low_half <= soft_word;
         end
-        if (state == HOLD && result_ready) begin
+        if (state == HOLD) begin
             beat <= beat + 7'd1;
         end
     end
 
-    // result port, on the free clock
+    // Result port
+    //
+    // result_ready reaches only the valid flop. The unit learns of a taken
+    // beat from that flop, so it moves on after one cycle in HOLD and waits in
+    // FORM, with the beat formed, until the port register is empty again.
+    logic offer;
+    logic result_clk;
+
+    assign offer = (state == FORM) && !result_valid;
+
     always_ff @(posedge port_clk) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
-            result_last  <= 1'b0;
-        end else if (state == FORM) begin
-            result_valid <= 1'b1;
-            result_last  <= last_beat;
-        end else if (state == HOLD && result_ready) begin
-            result_valid <= 1'b0;
-            result_last  <= 1'b0;
+        end else begin
+            result_valid <= offer || (result_valid && !result_ready);
         end
     end
 
-    always_ff @(posedge port_clk) begin
-        if (state == FORM) begin
-            result_data <= {soft_word, low_half};
+    clock_gate u_result_gate (
+        .clk         (port_clk),
+        .enable      (offer || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+        if (!rst_n) begin
+            result_last <= 1'b0;
+        end else begin
+            result_last <= last_beat;
         end
+    end
+
+    always_ff @(posedge result_clk) begin
+        result_data <= {soft_word, low_half};
     end
 
     assign codeword_ce   = ((state == READ_LOW) && beat_written) || (state == READ_HIGH);
     assign codeword_addr = {beat, state == READ_HIGH};
-    assign busy          = (state != IDLE);
+    assign busy          = (state != IDLE) || result_valid;
 
 endmodule

@@ -128,14 +128,16 @@ module polar_part #(
     logic [63:0] buffer_write_data;
     logic        buffer_full [2];
     logic [3:0]  buffer_stages [2];
+    logic        frame_accept;
     logic        between_frames;
+    logic        input_closed;
     logic        release_buffer;
     logic        decode_select;
-    logic        frame_ready_change;
 
     part_frame_input u_frame_input (
         .clk            (frame_clk),
         .port_clk       (clk),
+        .scan_en        (scan_en),
         .rst_n          (rst_n),
         .frame_in_valid (frame_in_valid),
         .frame_in_data  (frame_in_data),
@@ -148,8 +150,9 @@ module polar_part #(
         .release_select (decode_select),
         .buffer_full    (buffer_full),
         .buffer_stages  (buffer_stages),
+        .accept         (frame_accept),
         .between_frames (between_frames),
-        .ready_change   (frame_ready_change),
+        .input_closed   (input_closed),
         .buffer_release (buffer_release)
     );
 
@@ -501,6 +504,7 @@ module polar_part #(
     ) u_soft_output (
         .clk            (soft_clk),
         .port_clk       (clk),
+        .scan_en        (scan_en),
         .rst_n          (rst_n),
         .load           (soft_load),
         .load_stages    (soft_stages),
@@ -519,10 +523,11 @@ module polar_part #(
     );
 
     // memory BIST and its test access
+    logic work_idle;
     logic partition_idle;
 
-    assign partition_idle = !buffer_full[0] && !buffer_full[1] && between_frames
-                         && !decoding && !soft_busy && !sum_busy;
+    assign work_idle      = !buffer_full[0] && !buffer_full[1] && !decoding && !soft_busy && !sum_busy;
+    assign partition_idle = work_idle && input_closed;
 
     part_bist_request u_bist_request (
         .clk            (clk),
@@ -584,8 +589,7 @@ module polar_part #(
     assign sort_clock_enable      = !rst_n || frame_start || decide_frozen || metric_busy;
     assign sum_clock_enable      = !rst_n || sum_start || sum_busy || entry_valid;
     assign soft_clock_enable      = !rst_n || soft_load || soft_busy;
-    assign frame_clock_enable     = !rst_n || frame_in_ready || frame_ready_change || release_buffer || buffer_release
-                                 || buffer_write_ce[0] || buffer_write_ce[1];
+    assign frame_clock_enable     = !rst_n || frame_accept || release_buffer;
     assign bist_clock_enable      = !rst_n || bist_start || bist_busy;
 
     // clock request, held high through reset
@@ -593,7 +597,7 @@ module polar_part #(
         if (!rst_n) begin
             clock_request <= 1'b1;
         end else begin
-            clock_request <= !partition_idle || bist_hold || !between_frames || buffer_write_ce[0] || buffer_write_ce[1];
+            clock_request <= !work_idle || bist_hold || !between_frames;
         end
     end
 

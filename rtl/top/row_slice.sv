@@ -1,8 +1,9 @@
 // One column of a row chain, placed at the pins of the partition in that
-// column. Channel words travel east and results travel west through full-rate
-// register slices (a main register and a skid register each), so every ready
-// between slices comes from a flop. The slice also registers the partition's
-// status outputs, pipelines its reset and owns its clock gate.
+// column. Channel words travel east through a main and a skid register, and
+// results travel west through a three-entry queue, so every ready between
+// slices comes from a flop. Every partition pin is driven by a flop here or
+// lands in one. The slice also pipelines the partition's reset and owns its
+// clock gate.
 module row_slice #(
     parameter int COLUMN = 0
 ) (
@@ -68,9 +69,9 @@ module row_slice #(
     localparam logic [1:0] COLUMN_INDEX = 2'(COLUMN);
 
     // Cycles the partition clock stays on after the last transfer. The
-    // partition raises clock_request from a register, and we register it
-    // again here, so it needs a few edges before it holds the gate open.
-    localparam logic [2:0] HOLD_CYCLES = 3'd7;
+    // partition raises clock_request on one of its next three edges after it
+    // takes a beat, and it reaches the gate through our capture flop.
+    localparam logic [2:0] HOLD_CYCLES = 3'd4;
 
     // Channel word slice
     logic [66:0] frame_in_payload;
@@ -93,10 +94,37 @@ module row_slice #(
     assign frame_in_payload = {west_frame_column, west_frame_last, west_frame_data};
     assign frame_take = west_frame_valid && west_frame_ready;
 
-    // frame_in_ready is used in the cycle it arrives, not registered first.
-    // The partition takes a word whenever valid and ready meet at its pins, so
-    // a late copy of ready would drop or repeat words.
-    assign frame_main_fire = (frame_main_local && frame_in_ready) || (frame_main_onward && east_frame_ready);
+    // Local handshake
+    //
+    // frame_in_ready lands in a flop, so we learn two cycles late whether a
+    // beat was taken. Inside a frame the partition keeps ready high while two
+    // or more words are owed, so those words go out one per cycle without
+    // looking. A descriptor or a last word is offered for one cycle only and
+    // the slice waits to see ready for that cycle. Offers come every third
+    // cycle, because a partition owed one word may hold ready high only every
+    // other cycle.
+    logic       ready_seen;
+    logic       local_descriptor;
+    logic       local_descriptor_next;
+    logic       main_pulsed;
+    logic       pulsed_next;
+    logic       pulse_taken;
+    logic       local_fire;
+    logic [1:0] pulse_wait;
+    logic [1:0] pulse_wait_next;
+    logic       main_local_next;
+    logic       main_last_next;
+    logic       offer_next;
+
+    always_ff @(posedge clk) begin
+        ready_seen <= frame_in_ready;
+    end
+
+    assign main_pulsed = local_descriptor || frame_main[64];
+    assign pulse_taken = pulse_wait == 2'd2 && ready_seen;
+    assign local_fire  = frame_main_local && (!main_pulsed || pulse_taken);
+
+    assign frame_main_fire = local_fire || (frame_main_onward && east_frame_ready);
     assign frame_main_free = !(frame_main_local || frame_main_onward) || frame_main_fire;
     assign frame_main_load = frame_main_free && (frame_skid_valid || frame_take);
     assign frame_skid_load = frame_take && !frame_main_free;
@@ -105,12 +133,33 @@ module row_slice #(
     assign frame_next_local = frame_main_next[66:65] == COLUMN_INDEX;
     assign frame_skid_valid_next = frame_skid_valid ? !frame_main_free : frame_skid_load;
 
+    assign local_descriptor_next = local_fire ? frame_main[64] : local_descriptor;
+    assign main_local_next = frame_main_free ? frame_main_load && frame_next_local : frame_main_local;
+    assign main_last_next = frame_main_free ? frame_main_next[64] : frame_main[64];
+    assign pulsed_next = local_descriptor_next || main_last_next;
+
+    always_comb begin
+        pulse_wait_next = 2'd0;
+        if (!frame_main_free && frame_main_local) begin
+            case (pulse_wait)
+                2'd0: pulse_wait_next = 2'd2;
+                2'd2: pulse_wait_next = 2'd1;
+                default: pulse_wait_next = 2'd0;
+            endcase
+        end
+    end
+
+    assign offer_next = main_local_next && (!pulsed_next || pulse_wait_next == 2'd0);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             frame_main_local <= 1'b0;
             frame_main_onward <= 1'b0;
             frame_skid_valid <= 1'b0;
             west_frame_ready <= 1'b0;
+            local_descriptor <= 1'b1;
+            pulse_wait <= 2'd0;
+            frame_in_valid <= 1'b0;
         end else begin
             if (frame_main_free) begin
                 frame_main_local <= frame_main_load && frame_next_local;
@@ -118,6 +167,9 @@ module row_slice #(
             end
             frame_skid_valid <= frame_skid_valid_next;
             west_frame_ready <= !frame_skid_valid_next;
+            local_descriptor <= local_descriptor_next;
+            pulse_wait <= pulse_wait_next;
+            frame_in_valid <= offer_next;
         end
     end
 
@@ -144,7 +196,6 @@ module row_slice #(
     end
 
     // The main register drives the partition and the next slice alike
-    assign frame_in_valid = frame_main_local;
     assign frame_in_data = frame_main[63:0];
     assign frame_in_last = frame_main[64];
     assign east_frame_valid = frame_main_onward;
@@ -169,106 +220,148 @@ module row_slice #(
         east_grant_column <= west_grant_column;
     end
 
-    // Result slice
+    // Result capture
     //
-    // Only the granted partition sends at any time, and the collector grants
-    // the next one after the previous result has left the chain, so the
-    // local port and the east neighbour never offer a beat together.
+    // The partition's result port lands in flops, and our own ready one cycle
+    // back says which captured beats were taken. Data is captured only after
+    // a cycle with ready high.
+    logic        result_seen_valid;
+    logic        result_ready_seen;
+    logic [64:0] result_seen;
+    logic        result_capture_clk;
+
+    always_ff @(posedge clk) begin
+        result_seen_valid <= result_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            result_ready_seen <= 1'b0;
+        end else begin
+            result_ready_seen <= result_ready;
+        end
+    end
+
+    clock_gate u_result_capture_gate (
+        .clk         (clk),
+        .enable      (result_ready),
+        .test_enable (scan_en),
+        .gated_clk   (result_capture_clk)
+    );
+
+    always_ff @(posedge result_capture_clk) begin
+        result_seen <= {result_last, result_data};
+    end
+
+    // Result queue
+    //
+    // Three entries, the first of which drives the west side. Only the
+    // granted partition sends at any time, and the collector grants the next
+    // one after the previous result has left the chain, so the local port and
+    // the east neighbour never offer a beat together. Our ready to the
+    // partition allows for the beat that may be in the capture flops and the
+    // one that may arrive in this cycle, so with the queue draining every
+    // cycle ready can stay high.
     logic [64:0] result_in_payload;
-    logic [64:0] result_main;
-    logic [64:0] result_skid;
-    logic [64:0] result_main_next;
-    logic        result_main_valid;
-    logic        result_skid_valid;
-    logic        result_skid_valid_next;
+    logic [64:0] result_entry [3];
+    logic [64:0] result_entry_next [3];
+    logic        result_entry_load [3];
+    logic        result_entry_clk [3];
+    logic [1:0]  result_count;
+    logic [1:0]  result_count_next;
     logic        result_armed;
     logic        result_armed_next;
     logic        local_take;
     logic        east_take;
     logic        result_take;
-    logic        result_main_fire;
-    logic        result_main_free;
-    logic        result_main_load;
-    logic        result_skid_load;
-    logic        result_main_clk;
-    logic        result_skid_clk;
+    logic        result_pop;
 
-    assign local_take = result_valid && result_ready;
+    assign local_take = result_seen_valid && result_ready_seen;
     assign east_take = east_result_valid && east_result_ready;
     assign result_take = local_take || east_take;
-    assign result_in_payload = result_ready ? {result_last, result_data} : {east_result_last, east_result_data};
+    assign result_in_payload = local_take ? result_seen : {east_result_last, east_result_data};
+    assign result_pop = result_count != 2'd0 && west_result_ready;
 
-    assign result_main_fire = result_main_valid && west_result_ready;
-    assign result_main_free = !result_main_valid || result_main_fire;
-    assign result_main_load = result_main_free && (result_skid_valid || result_take);
-    assign result_skid_load = result_take && !result_main_free;
+    always_comb begin
+        result_count_next = result_count;
+        if (result_pop && !result_take) begin
+            result_count_next = result_count - 2'd1;
+        end else if (result_take && !result_pop) begin
+            result_count_next = result_count + 2'd1;
+        end
+    end
 
-    assign result_main_next = result_skid_valid ? result_skid : result_in_payload;
-    assign result_skid_valid_next = result_skid_valid ? !result_main_free : result_skid_load;
-    assign result_armed_next = grant_here || (result_armed && !(local_take && result_last));
+    // A pop shifts the queue forward and a new beat goes to the first free entry
+    always_comb begin
+        result_entry_load[0] = result_pop ? (result_count >= 2'd2 || (result_count == 2'd1 && result_take))
+                                          : (result_count == 2'd0 && result_take);
+        result_entry_load[1] = result_pop ? (result_count == 2'd3 || (result_count == 2'd2 && result_take))
+                                          : (result_count == 2'd1 && result_take);
+        result_entry_load[2] = result_take && (result_pop ? result_count == 2'd3 : result_count == 2'd2);
+        result_entry_next[0] = (result_pop && result_count >= 2'd2) ? result_entry[1] : result_in_payload;
+        result_entry_next[1] = (result_pop && result_count == 2'd3) ? result_entry[2] : result_in_payload;
+        result_entry_next[2] = result_in_payload;
+    end
+
+    for (genvar entry = 0; entry < 3; entry++) begin : g_result_entry
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (result_entry_load[entry]),
+            .test_enable (scan_en),
+            .gated_clk   (result_entry_clk[entry])
+        );
+
+        always_ff @(posedge result_entry_clk[entry]) begin
+            result_entry[entry] <= result_entry_next[entry];
+        end
+    end
+
+    assign result_armed_next = grant_here || (result_armed && !(local_take && result_seen[64]));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            result_main_valid <= 1'b0;
-            result_skid_valid <= 1'b0;
+            result_count <= 2'd0;
             result_armed <= 1'b0;
             result_ready <= 1'b0;
             east_result_ready <= 1'b0;
         end else begin
-            result_main_valid <= result_main_free ? result_main_load : 1'b1;
-            result_skid_valid <= result_skid_valid_next;
+            result_count <= result_count_next;
             result_armed <= result_armed_next;
-            result_ready <= result_armed_next && !result_skid_valid_next;
-            east_result_ready <= !result_skid_valid_next;
+            result_ready <= result_armed_next && ({1'b0, result_count_next} + {2'd0, result_ready} <= 3'd2);
+            east_result_ready <= result_count_next != 2'd3;
         end
     end
 
-    clock_gate u_result_main_gate (
-        .clk         (clk),
-        .enable      (result_main_load),
-        .test_enable (scan_en),
-        .gated_clk   (result_main_clk)
-    );
-
-    always_ff @(posedge result_main_clk) begin
-        result_main <= result_main_next;
-    end
-
-    clock_gate u_result_skid_gate (
-        .clk         (clk),
-        .enable      (result_skid_load),
-        .test_enable (scan_en),
-        .gated_clk   (result_skid_clk)
-    );
-
-    always_ff @(posedge result_skid_clk) begin
-        result_skid <= result_in_payload;
-    end
-
-    assign west_result_valid = result_main_valid;
-    assign west_result_data = result_main[63:0];
-    assign west_result_last = result_main[64];
+    assign west_result_valid = result_count != 2'd0;
+    assign west_result_data = result_entry[0][63:0];
+    assign west_result_last = result_entry[0][64];
 
     // Partition status
-    logic       clock_request_q;
+    //
+    // Both pins land in plain flops. clock_request is 1 while the partition
+    // is in reset, so the copy needs no reset of its own.
+    logic       release_seen;
+    logic       clock_request_seen;
     logic [3:0] release_next;
     logic [3:0] busy_next;
 
-    always_comb begin
-        release_next = east_release;
-        release_next[COLUMN] = buffer_release;
-        busy_next = east_busy;
-        busy_next[COLUMN] = clock_request_q;
+    always_ff @(posedge clk) begin
+        release_seen <= buffer_release;
+        clock_request_seen <= clock_request;
     end
 
-    // clock_request resets to 1 in the partition, so its copy here does too
+    always_comb begin
+        release_next = east_release;
+        release_next[COLUMN] = release_seen;
+        busy_next = east_busy;
+        busy_next[COLUMN] = clock_request_seen;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            clock_request_q <= 1'b1;
             west_release <= 4'd0;
             west_busy <= 4'd0;
         end else begin
-            clock_request_q <= clock_request;
             west_release <= release_next;
             west_busy <= busy_next;
         end
@@ -280,6 +373,10 @@ module row_slice #(
     end
 
     // Partition clock gate
+    //
+    // The run bit's synchroniser has no reset, so the pin goes straight to
+    // its first flop. It settles in two cycles, and the gate is open through
+    // the partition's reset anyway.
     logic       bist_request;
     logic       transfer_active;
     logic [2:0] hold_count;
@@ -287,7 +384,7 @@ module row_slice #(
 
     sync_2ff u_bist_sync (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (1'b1),
         .async_in (bist_clock_request),
         .sync_out (bist_request)
     );
@@ -304,7 +401,7 @@ module row_slice #(
         end
     end
 
-    assign clock_enable = clock_request_q
+    assign clock_enable = clock_request_seen
                        || bist_request
                        || transfer_active
                        || hold_count != 3'd0

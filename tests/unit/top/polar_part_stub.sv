@@ -37,7 +37,8 @@ module polar_part #(
 
     // Decode time is 20 to 20 + N/4 cycles, drawn per frame, unless
     // +stub_decode=CYCLES fixes it. +stub_stall=PERCENT drops frame_in_ready
-    // in that share of cycles.
+    // in that share of the cycles where the partition may drop it: in front
+    // of a descriptor, and with one word owed after a cycle of ready high.
     int fixed_decode;
     int stall_percent;
 
@@ -72,6 +73,21 @@ module polar_part #(
     int frames_loaded = 0;
     int frames_returned = 0;
 
+    // Port flops, as in the partition
+    logic        valid_seen;
+    logic        ready_seen;
+    logic        last_seen;
+    logic [63:0] data_seen;
+    logic        result_gap;
+    logic [1:0]  request_delay;
+
+    always @(posedge clk) begin
+        valid_seen <= frame_in_valid;
+        last_seen <= frame_in_last;
+        data_seen <= frame_in_data;
+        ready_seen <= frame_in_ready;
+    end
+
     // Seen by the bench, which checks that a partition holding work is clocked
     logic holds_work;
 
@@ -94,14 +110,19 @@ module polar_part #(
             result_data <= 64'd0;
             buffer_release <= 1'b0;
             clock_request <= 1'b1;
+            request_delay <= 2'b11;
+            result_gap = 1'b0;
         end else begin
             automatic logic busy_before;
+            automatic int owed;
 
-            busy_before = holds_work;
+            busy_before = holds_work || (valid_seen && ready_seen);
+            result_gap = 1'b0;
 
             // Result readout
             if (result_valid && result_ready) begin
                 if (result_last) begin
+                    result_gap = 1'b1;
                     result_count = result_count - 1;
                     result_head = 1 - result_head;
                     result_beat = 0;
@@ -112,27 +133,27 @@ module polar_part #(
             end
 
             // Load
-            if (frame_in_valid && frame_in_ready) begin
+            if (valid_seen && ready_seen) begin
                 if (buffer_state[load_buffer] == EMPTY) begin
-                    if (frame_in_last) begin
+                    if (last_seen) begin
                         $error("stub %m: frame_in_last on a descriptor");
                     end
-                    if (frame_in_data[19:16] < 6 || frame_in_data[19:16] > 10) begin
-                        $error("stub %m: descriptor with n = %0d", frame_in_data[19:16]);
+                    if (data_seen[19:16] < 6 || data_seen[19:16] > 10) begin
+                        $error("stub %m: descriptor with n = %0d", data_seen[19:16]);
                     end
                     buffer_state[load_buffer] = LOADING;
-                    buffer_n[load_buffer] = int'(frame_in_data[19:16]);
+                    buffer_n[load_buffer] = int'(data_seen[19:16]);
                     buffer_words[load_buffer] = 0;
                 end else if (buffer_state[load_buffer] == LOADING) begin
                     automatic int count = buffer_words[load_buffer];
                     automatic int expected = (1 << buffer_n[load_buffer]) / 8;
 
-                    buffer_word[load_buffer][count] = frame_in_data;
+                    buffer_word[load_buffer][count] = data_seen;
                     buffer_words[load_buffer] = count + 1;
-                    if (frame_in_last != (count + 1 == expected)) begin
-                        $error("stub %m: frame_in_last %0d on word %0d of %0d", frame_in_last, count, expected);
+                    if (last_seen != (count + 1 == expected)) begin
+                        $error("stub %m: frame_in_last %0d on word %0d of %0d", last_seen, count, expected);
                     end
-                    if (frame_in_last) begin
+                    if (last_seen) begin
                         buffer_state[load_buffer] = FULL;
                         load_buffer = 1 - load_buffer;
                         frames_loaded = frames_loaded + 1;
@@ -161,16 +182,27 @@ module polar_part #(
                 buffer_release <= 1'b1;
             end
 
-            // Registered outputs
-            result_valid <= result_count > 0;
+            // Registered outputs. A result's first beat never follows the
+            // previous result's last beat in the next cycle.
+            result_valid <= result_count > 0 && !result_gap;
             result_last <= result_count > 0 && result_beat == result_words[result_head] - 1;
             result_data <= result_word[result_head][result_beat];
-            frame_in_ready <= buffer_state[load_buffer] != FULL && $urandom_range(99) >= stall_percent;
+            owed = buffer_state[load_buffer] == LOADING ? (1 << buffer_n[load_buffer]) / 8 - buffer_words[load_buffer] : 0;
+            if (owed >= 2) begin
+                frame_in_ready <= 1'b1;
+            end else if (owed == 1 && !frame_in_ready) begin
+                frame_in_ready <= 1'b1;
+            end else if (owed == 1) begin
+                frame_in_ready <= buffer_state[1 - load_buffer] == EMPTY && $urandom_range(99) >= stall_percent;
+            end else begin
+                frame_in_ready <= buffer_state[load_buffer] == EMPTY && $urandom_range(99) >= stall_percent;
+            end
 
-            // The request counts whole frames only and comes a cycle late, the
-            // slowest a partition may be, so the top's hold after the last
-            // channel word is what keeps this clock running.
-            clock_request <= busy_before;
+            // The request comes on the third edge after the one that took a
+            // beat at the pins, the slowest a partition may be, so the top's
+            // hold after the last transfer is what keeps this clock running.
+            request_delay <= {request_delay[0], busy_before};
+            clock_request <= request_delay[1];
         end
     end
 

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-out=build/top/unit
+out=${UNIT_OUT:-build/top/unit}
 mkdir -p "$out"
 
 if ! command -v verilator > /dev/null; then
