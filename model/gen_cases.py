@@ -104,9 +104,25 @@ def write_hex(path, words, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
+def trailing_frozen(n, information_bits, tail):
+    frozen = constructed(n, information_bits)
+    information = np.flatnonzero(~frozen)
+    frozen[information[-tail:]] = True
+    return frozen
+
+
 def part_smoke(rng):
     plan = [(6, 32), (7, 64), (6, 40)]
-    return [Frame(0x100 + index, n, constructed(n, k), rng) for index, (n, k) in enumerate(plan)]
+    frames = [Frame(0x100 + index, n, constructed(n, k), rng) for index, (n, k) in enumerate(plan)]
+
+    # Frozen bits after the last information bit change the metrics after the
+    # list's final sort, so a path of higher index can end closer to the best
+    # one. These three frames give the soft-output unit 14 of the 15 such
+    # pairs that disagree with the best path at some coded bit.
+    for index, (seed, tail) in enumerate([(2014, 28), (2008, 20), (2002, 28)]):
+        frozen = trailing_frozen(7, 64, tail)
+        frames.append(Frame(0x103 + index, 7, frozen, np.random.default_rng(seed), snr_db=-2.5))
+    return frames
 
 
 def part_mixed(rng):
