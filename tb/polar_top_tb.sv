@@ -1260,7 +1260,8 @@ module polar_top_tb;
             "smoke":          begin
                                   pass_mode = PASS_PATTERN;
                                   run_frames("top_smoke", 20, 70);
-                                  run_frames("top_lengths", 20, 70);
+                                  // a slow sink backs results up into every row slice
+                                  run_frames("top_lengths", 20, 10);
                               end
             "order":          run_order();
             "passbus":        run_passbus();
