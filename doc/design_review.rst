@@ -2,19 +2,19 @@ Design review
 =============
 
 The plan was reviewed against the requirements by readers who had no part in it,
-working concrete cases through it. DR1 to DR7 came from that review, DR8 to
-DR10 from a later reading of the plan and the requirements, and DR11 from the
-four-state reset run of the top. The plan was changed as stated in each row.
-The last two columns name the test or run that covers the fix, with its bench
-run names as in ``designs/polar_part.json`` and ``designs/polar_top.json``, and
-what it gave.
+working concrete cases through it. DR1 to DR7 came from that review, DR8 to DR10
+from a later reading of the plan and the requirements, and DR11 from the
+four-state reset run of the top. DR12 is the hazard that registering every
+partition port on both sides brought in, and it has had no independent review.
+The plan was changed as stated in each row. The last two columns name the test
+or run that covers the fix, with its bench run names as in
+``designs/polar_part.json`` and ``designs/polar_top.json``, and what it gave.
 
-Both benches were run with ``signoff run signoff/polar_part.toml --only
-design,bench`` and ``signoff run signoff/polar_top.toml --only design,bench``
-at six paths, and every run passed: 11 in the partition bench and 12 in the top
-bench. The partition bench passed all 11 again after its sort, soft-output and
-processing-element paths were shortened. The top bench has not been run since
-that change.
+The outcomes are those of the benches as they stand with every partition port
+registered on both sides. ``signoff run signoff/polar_part.toml --only
+design,bench`` passes all 11 partition runs and ``signoff run
+signoff/polar_top.toml --only design,bench`` all 12 top runs. Their coverage and
+mutant scores are given in the specification (Verification).
 
 .. list-table::
    :header-rows: 1
@@ -31,14 +31,15 @@ that change.
        cycles and the next leaf's g needed one more, so an information leaf cost
        seven cycles against five budgeted, and a frame 7,768 to 8,280 cycles.
      - high
-     - Five-cycle loop with the read issued in the clone cycle and its data
+     - Five-cycle loop with the read started in the clone cycle and its data
        going through the crossbar straight into the processing element
        registers. At a left leaf the free elements form the sibling's LLR for
        both bit values, selected at the clone.
      - Loop check of ``python3 model/schedule.py``. Sequencer assertion in
        every bench run. ``FIGURE frame_cycles`` of partition run ``workload``.
-     - Loop of five cycles, and no assertion fired. ``frame_cycles`` 7,038.
-       The assertion allows one cycle more than the limit.
+     - Loop of five cycles, and no assertion fired. The assertion fails on a
+       loop of seven cycles, and a copy held to four cycles fails at the first
+       information leaf. ``frame_cycles`` 7,038.
    * - DR2
      - The g after u(255) needs the left subtree's combined partial sums, all
        depending on u(255), plus stored halves: 127 port cycles against 96.
@@ -104,7 +105,10 @@ that change.
        ``frame_in_ready``.
      - medium
      - ``clock_request`` resets to 1, so the partition keeps its clock through
-       the release until it is idle.
+       the release until it is idle. With the ports registered, the top's gate
+       stays open four cycles after the last transfer, and the partition must
+       raise ``clock_request`` within three edges after the edge that takes a
+       beat.
      - Top run ``reset_release`` (a frame to every partition from the first
        cycle that ``llr_tready`` allows). Partition run ``clock_request``.
      - Both pass.
@@ -127,8 +131,9 @@ that change.
      - high
      - A BIST starts on a rising edge of the synchronised ``run``, whose edge
        detector resets to "already seen", and only when the partition holds no
-       frame or unread result. ``frame_in_ready`` is held low before a
-       descriptor while a BIST is pending or running.
+       frame or unread result and its input has been closed for two cycles.
+       ``frame_in_ready`` is held low before a descriptor while a BIST is
+       pending or running.
      - Partition runs ``bist`` (``run`` set during a frame load) and
        ``bist_reset``. Top run ``bist_reset``.
      - All pass.
@@ -153,9 +158,28 @@ that change.
      - ``scripts/xprop_reset.sh polar_top``, both resets from power-up at
        their minimum lengths, ``tck`` parked and ``trst_n`` low.
      - Failed at 16 cycles (every one of 616 samples unknown). Passes at 64
-       (616 samples, none unknown). The top bench still holds ``rst_n`` for 16
-       cycles, so it does not cover this case.
+       (616 samples, none unknown). The top bench now holds ``rst_n`` for the
+       64 cycles, and all its runs pass.
+   * - DR12
+     - Every partition port registered at both ends, buffer A holding a frame
+       and the frame for buffer B at its last word. The partition sees a taken
+       word two cycles late, so a ready that stays high to the end of the frame
+       takes the next descriptor, sent in the cycle after the last word, while
+       no buffer is free.
+     - high
+     - Ready rules of the interface specification (Partition frame
+       interface). The slice offers a descriptor or last word for one cycle
+       and again every third cycle until its captured ready shows it taken.
+       On the result side ``result_valid`` is low for at least four cycles
+       between beats.
+     - Partition runs ``early_load``, ``backpressure`` and ``bist``. Top run
+       ``smoke`` with ``top_lengths`` into a sink ready in 10% of cycles.
+       Top unit bench ``frames +stub_stall=30`` with a stand-in partition that
+       drops ready wherever the rules allow.
+     - All pass. No top run reaches the east-end result queue taking and
+       popping at one entry, so a mutant there survives.
 
 The review did not check the passing-bus leg timing or the power ratios in
-figures, for lack of cell data. Both are measured at placement and in the first
-full pass.
+figures, for lack of cell data. The legs were first timed in top run 1, which
+missed all three (specification, Timing). The power ratios have not been
+measured at the top.

@@ -195,11 +195,11 @@ Partition ports
 ---------------
 
 The partition has one parameter, ``LIST_SIZE`` (6 as built, 6 to 8 allowed).
-Every ``clk`` output comes from a flop, and ``frame_in_data`` lands in flops.
-``frame_in_valid`` and ``result_ready`` pass through the handshake logic
-before their first flop, and ``frame_in_last`` is not used, because the
-partition counts the channel words from n. The IJTAG ports are used directly on
-``tck``.
+Every ``clk`` output leaves a flop. ``frame_in_valid`` and ``frame_in_data``
+land in plain capture flops, and ``result_ready`` passes one gate before the
+``result_valid`` flop. ``frame_in_last`` is not used, because the partition
+counts the channel words from n. ``rst_n`` drives the synchronous resets
+directly. The IJTAG ports are used directly on ``tck``.
 
 .. list-table:: polar_part ports
    :header-rows: 1
@@ -404,11 +404,33 @@ u(8j + b), 7-bit LLR of coded bit 8j + b}, the flag in bit 7. The LLR has been
 clamped to [-63, +63]. Note that the flag and the LLR in one byte share an index
 but belong to different vectors (u and x).
 
-``frame_in_ready`` is low before a descriptor while no channel buffer is free or
-while a BIST is pending or running, and low in reset. Once a descriptor has been
-accepted it stays high outside reset until the frame's last word, so a frame
-always loads in full at one word per cycle, and a BIST requested during the
-load waits for it.
+A word is taken in a cycle in which ``frame_in_valid`` and ``frame_in_ready``
+are both 1. ``frame_in_ready`` leaves a flop, and because the pins land in
+capture flops first, its value in a cycle is worked out from the words taken up
+to two cycles before. Counted that way, it follows these rules:
+
+* Before a descriptor, ready is 1 if the next channel buffer is free and no
+  BIST is pending or running, and 0 otherwise. It is 0 in reset.
+* Inside a frame, ready is 1 while two or more words of the frame are owed.
+* With one word owed, ready is 1 after a cycle in which it was 0. After a cycle
+  in which it was 1, the last word may already have been taken and the beat at
+  the pins may be the next descriptor, so ready is then 1 only if the next
+  buffer is free and no BIST is pending or running. Otherwise it is 1 every
+  other cycle until the last word is taken.
+
+The top's row slice relies on these rules. It sends the words inside a frame one
+per cycle without looking at ``frame_in_ready``, and offers the descriptor and
+the last word for one cycle each. It learns from its capture flop whether that
+word was taken, and offers it again three cycles after the first offer if it
+was not. A frame therefore always loads in full once its descriptor has been
+taken, and a BIST requested during the load waits for it.
+
+For example, suppose channel buffer A still holds a frame while a frame loads
+into buffer B. The word before the last is taken in cycle t - 2, and the last
+word reaches the slice late and is first offered in cycle t. Two words were
+owed in cycle t - 1, so ready was 1 then, and in cycle t it is 0 because buffer
+A is not free. The word is not taken. Ready is 1 in cycle t + 1, 0 in t + 2 and
+1 in t + 3, so the second offer, in cycle t + 3, is taken.
 
 ``buffer_release`` pulses for one cycle once for each frame, at the end of its
 last leaf, when the buffer's LLRs and frozen flags are no longer needed.
@@ -416,16 +438,21 @@ last leaf, when the buffer's LLRs and frozen flags are no longer needed.
 A result is N/8 beats on ``result_data`` in the same layout as the soft output
 stream, with ``result_last`` on the last beat. Results leave in the order frames
 arrived. They carry no tag, because the top's order FIFO keeps {partition, tag}
-for each frame, and the top ends a result at the beat with ``result_last``. One
-beat is offered at most every five cycles.
+for each frame, and the top ends a result at the beat with ``result_last``. A
+beat is taken in a cycle in which ``result_valid`` and ``result_ready`` are both
+1, and ``result_valid`` stays 1 until then. Between two beats, also from the
+last beat of one result to the first beat of the next, ``result_valid`` is 0
+for at least four cycles. The top learns one cycle late that a result's last
+beat was taken, and its ``result_ready`` can still be 1 in the cycle after it,
+so the partition must never offer a beat in that cycle.
 
 ``clock_request`` is 1 in reset and while the partition is loading a frame,
 holds a frame in a buffer, decodes, runs a codeword pass, holds a result not
 fully read, or has a BIST pending or running. It resets to 1 and falls one edge
-after the partition has become idle. A partition must raise it within six of
-its own clock edges after it accepts a frame's last word, because the top's
-gate stays open for only seven cycles after the last transfer and registers
-``clock_request`` once more.
+after the partition has become idle. A partition must raise it within three of
+its own clock edges after the edge that takes a beat, because the top's gate
+stays open for only four cycles after the last transfer and sees
+``clock_request`` through a capture flop.
 
 The frame decode time ``frame_cycles`` is defined in the specification (Decode
 time and throughput).
@@ -644,8 +671,9 @@ BIST requests
 
 A BIST is requested by a rising edge of ``run``. Updating ``run`` from 1 to 1
 requests nothing, and clearing it stops nothing. A request is pending until the
-partition holds no frame and no unread result, and the BIST then runs for 7,683
-``clk`` cycles. A pending or started BIST completes even if ``run`` falls or
+partition holds no frame and no unread result and ``frame_in_ready`` has been 0
+for two cycles before a descriptor. The BIST then runs for 7,683 ``clk``
+cycles. A pending or started BIST completes even if ``run`` falls or
 ``trst_n`` is asserted.
 
 Done falls when a run starts, but the fail flags clear only at the run's first

@@ -182,8 +182,10 @@ boxes and no scan, buffering or clock tree:
      - 3,483
      - 3,476
 
-The flow's own synthesis of the eight-path partition gave 70,969 cells
-(partition run 1), about 1.5 times the Yosys count. Six paths comes nearest
+The flow's own synthesis gave 70,969 cells at eight paths (partition run 1)
+and 50,171 at six (partition run 3), 1.5 and 1.6 times the Yosys count. The
+six-path figure includes 4,616 buffers and ties. Without them it is 45,555,
+under the ceiling of 48,000, and with them it is over. Six paths comes nearest
 the estimate of 24,000 cells, so ``LIST_SIZE`` is 6 and the partition holds
 ten macros: six path memories, two channel buffers and the two 256x32
 memories, 80 macros at the top. The decode time does not depend on the list
@@ -265,24 +267,25 @@ back at the path's own memory, and a clone copies the parent's row. The same
 pointer names the slot in the partial-sum memory that holds the path's stored
 half of that stage, so the slot pointers need no table of their own. In the
 clone cycle the table's outputs already show the new rows, so the next read is
-issued in that cycle. The codeword pass of a finished frame reads a copy of the
+started in that cycle. The codeword pass of a finished frame reads a copy of the
 slot pointers taken at its last leaf, because the next frame's first descent
 rewrites the table. The pointers drive the crossbar, ``LIST_SIZE`` by
 ``LIST_SIZE`` words of 64 bits from the path memories to the paths, and the
 macro enables: a read enables only the memories that a valid path points at,
 and a write enables the memories of the valid paths.
 
-The processing element array has four min-sum elements per path, each
-computing f or g on one pair of LLRs per cycle. A node at stage 4 or above
-streams one 64-bit output word (eight LLRs) every three cycles through the path
-memories' shared address, in a fixed pattern of read, read and write. At the
-two root nodes both operand words come from the active channel buffer, whose
-words go to every path, so a word takes two cycles. Nodes of stage 3 and below
-compute in registers. A stage-3 node loads its eight LLRs with one path-memory
-read, or on the first descent takes them from the element outputs in the write
-cycle of the stage-4 node that produced them. The stage 0 to 2 registers are
-copied by the clone map, so a leaf needs no macro access. At a left leaf two of the four elements are free, and they form
-the sibling leaf's LLR for both values of the bit being decided.
+The processing element array has four min-sum elements per path, each computing
+f or g on one pair of LLRs per cycle. A node at stage 4 or above streams one
+64-bit output word (eight LLRs) every three cycles through the path memories'
+shared address, in a fixed pattern of read, read and write. At the two root
+nodes both operand words come from the active channel buffer, whose words go to
+every path, so a word takes two cycles. Nodes of stage 3 and below compute in
+registers. A stage-3 node loads its eight LLRs with one path-memory read, or on
+the first descent takes them from the element outputs in the write cycle of the
+stage-4 node that produced them. The stage 0 to 2 registers are copied by the
+clone map, so a leaf needs no macro access. At a left leaf two of the four
+elements are free, and they form the sibling leaf's LLR for both values of the
+bit being decided.
 
 The g of a node needs the partial sums of its left child, which depend on that
 subtree's last decided bit. They are the XOR of the stored left halves along
@@ -309,22 +312,31 @@ pass starts. Because the metrics are normalised, the best path is the first
 valid path at metric 0, and every gap is the metric itself. The gaps are
 saturated to 127 and put in order once, at the start of the readout. A result
 beat then takes five cycles: two codeword reads, one cycle for the data to land,
-one to form the eight soft values, and one with the beat offered on
-``result_*``. A beat is read as soon as the codeword pass has written its word
-pair, so the readout overlaps the codeword pass.
+one to form the eight soft values and load them into the port flops, and one
+while the beat is offered on ``result_*``. The unit does not wait for the beat
+to be taken. It starts the next beat's reads at once, and holds the formed beat
+until the port flops are empty again. ``result_valid`` is therefore low for at
+least four cycles between two beats. A beat is read as soon as the codeword
+pass has written its word pair, so the readout overlaps the codeword pass.
 
 The sequencer walks the tree in order. It starts the node operations and drives
 the addresses, the macro enables and the clock-gate enables of the units and
-paths. Frozen flags come from the active channel buffer, eight at a time, into a
-flag register that holds the current and the next group, in cycles when the
-root nodes do not read the buffer. The buffer is released (a ``buffer_release``
-pulse) at the end of the frame's last leaf.
+paths. Its state machines compute their next state ahead of their registers, and
+each path unit and each path memory gets its own registered copy of the controls
+and the address. In partition run 2 the shared registers drove both macro
+columns and missed the cycle by up to 106 ps. Frozen flags come from the active
+channel buffer, eight at a time, into a flag register that holds the current and
+the next group, in cycles when the root nodes do not read the buffer. The buffer
+is released (a ``buffer_release`` pulse) at the end of the frame's last leaf.
 
 The frame interface writes incoming channel words into the channel buffer whose
-turn it is, one word per cycle, and the buffers are decoded in the order they
-were filled. The frame length follows n in the descriptor, and
-``frame_in_last`` is not used. The MBIST controller and the IJTAG segment are
-described under `Test`_.
+turn it is, and the buffers are decoded in the order they were filled. The port
+pins land in capture flops, so a word is written one cycle after the cycle in
+which it was taken, and ``frame_in_ready`` leaves a flop whose value is worked
+out from the words taken two cycles before. The rules it follows are given in
+the interface specification (Partition frame interface). The frame length
+follows n in the descriptor, and ``frame_in_last`` is not used. The MBIST
+controller and the IJTAG segment are described under `Test`_.
 
 A partition can hold four frames at once: two in the channel buffers, one whose
 leaves are done and which waits for its codeword pass, and one whose result is
@@ -354,7 +366,7 @@ of all paths are registered.
    * - 4
      - Clone: pointer table, path metrics, stage 0 to 2 registers and the
        sibling's leaf LLR rewritten by parent and bit. The next node's read is
-       issued through the new pointers (``ce_in`` high).
+       started through the new pointers (``ce_in`` high).
    * - 5
      - Read data from the macros through the crossbar into the processing
        element input registers.
@@ -362,11 +374,13 @@ of all paths are registered.
 A right leaf needs no macro read, because its LLR was selected in cycle 4. Its
 cycle 1 is therefore the left leaf's cycle 5, and two information bits in a row
 take four cycles each. For a left leaf A and a right leaf B the node after B
-issues its read in cycle 8 and has its data in cycle 9. The schedule model
-fails on any loop longer than six cycles. An assertion in the sequencer checks
-every information leaf in every bench run, but it counts the cycle after the
-decision as its first, so it allows data in cycle 7 and is one cycle looser
-than the limit.
+starts its read in cycle 8 and has its data in cycle 9. The schedule model
+fails on any loop longer than six cycles, and so does an assertion in the
+sequencer, which checks every information leaf in every bench run. Its counter
+is 1 in the cycle after the decision, so a read started at a count of k has its
+data in cycle k + 2, and the assertion allows k up to 4. The reads start at a
+count of 3. A copy of the assertion held to four cycles fails at the first
+information leaf of the workload run.
 
 Cycle schedule
 ~~~~~~~~~~~~~~
@@ -526,19 +540,43 @@ The dispatcher and collector reach the partitions through two chains of register
 slices, one along the north edge for the upper row (``u_part4`` to ``u_part7``)
 and one along the south edge for the lower row (``u_part0`` to ``u_part3``),
 with one slice per column. Partitions are numbered west to east in each row.
-Channel words travel east and results west through full-rate slices of a main
-and a skid register, so every ready between slices comes from a flop, and the
-data flops load only with a transfer. The slice also registers the partition's
-``result_ready``, ``clock_request`` and ``buffer_release``, passes the status
-west to the dispatcher and the registers, registers the partition's reset once,
-and holds the partition's clock gate.
+Channel words travel east through a main and a skid register in each slice, and
+results travel west through a three-entry queue, so every ready between slices
+comes from a flop. The data flops load only with a transfer. The slice also
+passes the partitions' status west to the dispatcher and the registers,
+registers the partition's reset once and holds the partition's clock gate.
 
-The one exception is ``frame_in_ready``. The partition takes a word whenever
-valid and ready meet at its pins, so the slice uses ``frame_in_ready`` in the
-cycle it arrives, in its handshake logic and in the enable of its main
-register's clock gate, without a register of its own. A registered copy would
-drop or repeat words. Its path from the partition's port flop to the slice is
-therefore a full-cycle path across the boundary.
+Every ``clk`` pin of the partition is driven by a flop of the slice or lands in
+one. ``frame_in_valid``, ``frame_in_data``, ``frame_in_last`` and
+``result_ready`` leave flops. ``frame_in_ready``, ``result_valid``,
+``result_data``, ``result_last``, ``buffer_release`` and ``clock_request`` land
+in plain capture flops, with no logic in front of them. ``bist_clock_request``
+goes straight into the slice's synchroniser.
+
+Because ``frame_in_ready`` is captured first, the slice learns one cycle late
+whether a word was taken, and the partition's ready flop works from the words
+it took two cycles before. The two sides therefore share the handshake rules of
+the interface specification (Partition frame interface). Inside a frame the
+partition keeps ready high while two or more words are owed, so the slice sends
+those words one per cycle without looking at ready. The descriptor and the last
+word are offered for one cycle only. The slice then waits for the captured
+ready of that cycle, and if the word was not taken it offers it again three
+cycles after the first offer. A descriptor or a last word therefore holds the
+slice for two cycles, and a frame of N = 1024 (a descriptor and 128 channel
+words) takes about 131 cycles on the chain, fewer than its 145 beats on the LLR
+stream.
+
+Results land in the slice's capture flops and enter its queue one cycle later,
+so a result beat takes one cycle more through the slice of its own column than
+through the others. The slice's ready to the partition allows for a beat in the
+capture flops and one more on its way, so with the queue draining every cycle
+ready stays high. The slice sees the last beat of a result one cycle after it
+was taken, and its ready can still be high in that cycle. The partition never
+offers a beat then, because it keeps ``result_valid`` low for at least four
+cycles between beats.
+
+``buffer_release`` and ``clock_request`` travel west with the status, through
+the capture flop and one register in each slice on the way to the dispatcher.
 
 Passing bus
 ~~~~~~~~~~~
@@ -574,16 +612,16 @@ Partition clock gates
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top has one clock gate per partition, in its row slice. Its enable is high
-while the registered copy of ``clock_request`` is 1, while the synchronised
+while the captured ``clock_request`` is 1, while the synchronised
 ``bist_clock_request`` is 1, while the slice holds a channel word for the
-partition or the collector's grant to it is open, for seven cycles after the
+partition or the collector's grant to it is open, for four cycles after the
 last of these transfers, while the partition's reset is asserted, and in test
-mode. ``clock_request`` reaches the gate through one more register, so a
-partition must raise it within six of its own clock edges after it accepts a
-frame's last word, or its clock stops with the frame inside. The partition as
-built holds ``clock_request`` at 1 from a frame's descriptor until its result
-has been read. ``clock_request`` resets to 1, so a partition keeps its clock
-through the release of reset until it is idle.
+mode. ``clock_request`` reaches the gate through the capture flop, so a
+partition must raise it within three of its own clock edges after the edge that
+takes a beat, or its clock stops with the frame inside. The partition as built
+raises ``clock_request`` on the edge after the one that takes a descriptor and
+holds it until its result has been read. ``clock_request`` resets to 1, so
+a partition keeps its clock through the release of reset until it is idle.
 
 
 Clocks and crossings
@@ -691,9 +729,9 @@ The four-state run of the top showed exactly that, with ``dispatch_enable`` and
 ``partition_enable`` going unknown, when ``rst_n`` was held for 16 ``clk``
 cycles, and it passes at 64. Whenever the register port's state is unknown,
 ``rst_n`` is therefore held low for 64 ``clk`` cycles after ``reg_rst_n`` has
-been asserted. What each reset does when it is asserted alone is specified in the
-interface specification, together with the outcome of every request that meets
-one.
+been asserted. What each reset does when it is asserted alone is specified in
+the interface specification, together with the outcome of every request that
+meets one.
 
 A BIST request after ``rst_n`` needs a fresh rising edge of ``run``. The
 partition's synchroniser of ``run`` and the flop that remembers its previous
@@ -743,13 +781,15 @@ A BIST is requested through the IJTAG network by setting the partition's ``run``
 bit, which is also ``bist_clock_request`` and opens the partition's clock gate
 at the top. A rising edge of ``run``, synchronised into ``clk``, makes the
 request pending. The BIST starts once the partition holds no frame in either
-buffer, no decode, no codeword pass and no unread result, and is between
-frames at its input. While a request is pending or a BIST runs,
+buffer, no decode, no codeword pass and no unread result, and its input has been
+closed for two cycles. While a request is pending or a BIST runs,
 ``frame_in_ready`` is held low in front of a descriptor only, so a frame that
-has started to load is loaded, decoded and read out first. A started BIST
-completes even if ``run`` falls, and a core reset stops it. The BIST run through
-the TAP is simulated on the final netlist, and again with a faulty macro model
-that must report a failure.
+has started to load is loaded, decoded and read out first. The input counts as
+closed once ``frame_in_ready`` has been low for two cycles with no frame
+loading, because a word taken before that can still be in the capture flops. A
+started BIST completes even if ``run`` falls, and a core reset stops it. The
+BIST run through the TAP is simulated on the final netlist, and again with a
+faulty macro model that must report a failure.
 
 The dispatcher still picks a partition with a pending BIST, and a descriptor for
 it then waits in the row chain and stops the input stream until the BIST ends.
@@ -765,10 +805,10 @@ Clock gating
 Gating is hierarchical. The top gates each partition as a whole, and inside the
 partition there is one gate per path (processing elements, operand and stage 0
 to 2 registers) and one per unit (sequencer with the pointer table, sort with
-the path metrics, partial-sum unit, soft-output unit, frame interface and
-BIST). Every gate inside the partition opens while ``rst_n`` is low, so the
-synchronous resets act. A path's gate opens only while that path is valid in a
-decode, during a sort and at the start of a frame. At the top the data flops of the
+the path metrics, partial-sum unit, soft-output unit, frame interface and BIST).
+Every gate inside the partition opens while ``rst_n`` is low, so the synchronous
+resets act. A path's gate opens only while that path is valid in a decode,
+during a sort and at the start of a frame. At the top the data flops of the
 passing bus, the row chain slices and the order FIFO load only with a transfer
 and sit behind gates as well. At least 95% of the flops of each level must be
 behind a gate. All gates use the wrapper ``clock_gate`` around
@@ -832,9 +872,37 @@ by 0.54 and rounds the side up to 1.08 um. At six paths the macros take 8 x
 16.72 x 21.60 = 2,889.2 um\ :sup:`2` for the 128x64 and 2 x 8.36 x 42.00 =
 702.2 um\ :sup:`2` for the 256x32, 3,591.5 um\ :sup:`2` in all. The plan's
 budget of 3,900 um\ :sup:`2` of cells would give a core of about 118 um, but
-the synthesised partition is much larger than that budget. The placed runs so
-far were made at eight paths and gave cores of 157.68 um (partition run 1) and
-153.36 um (partition run 2). No run at six paths has been placed yet.
+the synthesised partition is much larger than that budget. The outline adds a
+1.08 um margin on every side of the core.
+
+The first two placed runs were made at eight paths and gave cores of 157.68 um
+(partition run 1) and 153.36 um (partition run 2). At six paths the flow's
+synthesis gives 50,171 cells and 5,701 um\ :sup:`2`, and the floorplan stage
+sizes the core at 138.24 um, so the partition is 140.40 um square. Partition
+runs 3 and 4 placed it at that size and met setup after placement:
+
+.. list-table:: Placed partition at six paths
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 3
+     - Run 4
+   * - Worst setup slack, slow corner
+     - +48.4 ps
+     - +32.9 ps
+   * - Worst hold slack, ideal clocks
+     - -2.8 ps
+     - -0.5 ps
+   * - Utilisation after placement
+     - 49.7%
+     - 49%
+   * - SLVT share
+     - 20.7%
+     - 20.1%
+
+The slacks rest on the SRAMs' typical view and on ideal clocks, so they are
+estimates. No clock tree, routing or full sign-off run has been made.
 
 The floorplan follows the data flow. The path memories and channel buffers stand
 in two columns of four along the west and east edges, with their pins facing
@@ -870,7 +938,8 @@ Stage 1 of the bus sits in the first crossing, repeaters in the second and stage
 
 The outline below and the bus legs use the plan's partition side of 123 um.
 Every micron added to the partition side adds four to the die width and two to
-its height, and the die is fixed when the partition outline is.
+its height, and the die is fixed when the partition outline is. The 140.40 um
+partition of runs 3 and 4 would give a die of about 634 x 333 um.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -912,19 +981,89 @@ estimate.
 
 The top's ports have these budgets outside the block: 470 ps on the LLR and soft
 streams, 590 ps on both ends of the passing bus, 4 ns on the register port, 8 ns
-on the TAP, and 4 ns on the scan ports at the 10 ns shift period. Every
-partition output in the ``clk`` domain comes from a flop, and so does every
-input on the top's side. Inside the partition ``frame_in_data`` lands in flops
-directly, while ``frame_in_valid`` and ``result_ready`` pass through the
-handshake logic first, and at the top ``frame_in_ready`` enters the slice's
-handshake logic and a clock-gate enable. Of the 1.176 ns the side that does not
-own the logic is given 400 ps (clock-to-output, a leg of at most 40 um and the
-skew between the slice and the partition's registers), and the other side keeps
-the rest. The IJTAG ports get 8 ns on each side, as at the TAP. Sign-off times
-each level alone, so the paths across the partition boundary are checked by a
-flat timing run of our own.
+on the TAP, and 4 ns on the scan ports at the 10 ns shift period.
+
+Every partition port in the ``clk`` domain is registered on both sides. An
+output leaves a flop and lands in a plain capture flop at the other side, with
+no logic in between, except for ``result_ready``. It passes one gate before the
+partition's ``result_valid`` flop, because a valid/ready sender must know in the
+same cycle whether its beat was taken. ``frame_in_last`` has no load in the
+partition, ``rst_n`` leaves a slice flop and drives the partition's synchronous
+resets directly, and the IJTAG ports are timed on ``tck``. A port path is then a
+slice flop, a leg of at most 40 um in the top's margin and a partition flop, or
+the reverse. The top's side of it is the slice's clock-to-output (70 to 100 ps
+for a DFFHQNx2 at the slow corner), about 50 ps for the buffered leg and up to
+100 ps of offset between the slice's clock and the partition's mean register
+arrival, about 250 ps in all. The top is given 400 ps, which leaves room for its
+derates and repair, and the partition keeps 1,176 - 35 - 400 = 741 ps. Outputs
+are split the same way, with the slice's setup in place of its clock-to-output.
+The IJTAG ports get 8 ns on each side, as at the TAP. Sign-off times each level
+alone, so the paths across the partition boundary need a flat timing run of our
+own, which has not been made yet.
 
 A passing-bus leg must fit its cycle. The 155 um entry leg has 1,176 - 35 - 590
 = 551 ps, the 270 um middle leg a whole cycle with one repeater stage, and the
-140 um exit leg 551 ps before the outside budget. These are budgets until the
-placed design is timed.
+140 um exit leg 551 ps before the outside budget. Top run 1, placed with the
+larger partition of run 2 and the bus pins spread over 222 um of each edge,
+missed all three legs, by 205 ps on the entry, 51 ps between the stages and
+467 ps on the exit, and they have not been timed since.
+
+
+Verification
+------------
+
+The partition and top testbenches are written from this specification and
+check every result beat against the model's vectors in ``tests/cases/``. They
+run under sign-off (``signoff run signoff/polar_part.toml --only
+design,bench``, and the same for ``polar_top``), which also measures their line
+coverage and the share of injected faults (mutants) that they catch. The
+design review lists the run that covers each of its findings.
+
+.. list-table:: Bench results with the partition ports registered on both sides
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - Bar
+     - ``polar_part``
+     - ``polar_top``
+   * - Bench runs
+     - all pass
+     - 11 of 11
+     - 12 of 12
+   * - ``frame_cycles``
+     - at most 8,000
+     - 7,038
+     - not measured
+   * - ``throughput_mbps``
+     - at least 870
+     - not measured
+     - 989.8
+   * - Line coverage
+     - 90%
+     - 99.3%
+     - 99.3%
+   * - Mutants, all logic
+     - 26 of 30
+     - 26 of 30
+     - 26 of 30
+   * - Mutants, control logic
+     - 14 of 20
+     - 18 of 20
+     - 13 of 20, open
+
+The partition's smoke run includes three frames whose list is reordered after
+its last sort. Frozen bits after the last information bit still move the
+metrics, so a path of higher index can end closer to the best path than one of
+lower index. With these frames the soft-output unit's choice of the nearest
+disagreeing path is exercised for 14 of the 15 pairs of six paths. The top's
+smoke run sends the ``top_lengths`` set (n = 8 and 9 to every partition) into a
+sink that is ready in 10% of cycles, so results back up into every row slice.
+
+Seven control mutants of the top survive. Six of them change no port under a
+host that keeps to the TAP and register-port protocols, or only save power, for
+example the nested SIB's shift cell left without reset, which Capture-DR always
+loads before Shift-DR. The seventh is a gap in the top bench. It changes the
+load of the east-end slice's result queue when a take and a pop meet at one
+entry, and no run reaches that case, not even with the 10% sink. The control
+bar of the top is therefore not met yet and stands in the pending list.

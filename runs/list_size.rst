@@ -4,18 +4,18 @@ List size from the trial synthesis
 The plan builds the list at eight paths and accepts six to eight once trial
 synthesis reports. We synthesised the partition at each list size with a
 flat Yosys run (``abc -D 1176`` on the ASAP7 LVT slow-corner Liberty, macros
-and the ICG as black boxes, no scan, buffering or clock tree) and once
-through the flow's own synthesis at eight paths.
+and the ICG as black boxes, no scan, buffering or clock tree), and through
+the flow's own synthesis at eight and at six paths.
 
 =========  ============  =========  ==============  =====================
 LIST_SIZE  Yosys cells   Flops      Yosys area um2  Flow synthesis cells
 =========  ============  =========  ==============  =====================
 8          46,144        4,479      4,942           70,969 (part_run1)
 7          38,338        3,979      4,159           not run
-6          31,509        3,483      3,476           see runs.csv
+6          31,509        3,483      3,476           50,171 (part_run3)
 =========  ============  =========  ==============  =====================
 
-The flow's synthesis (``-noabc``, no adder map) gives about 1.5 times the
+The flow's synthesis (``-noabc``, no adder map) gives 1.5 to 1.6 times the
 Yosys count, because it keeps the adders and comparators as wide gate
 trees for speed. The plan's estimate is 24,000 cells a partition and the
 ceiling 48,000. Six paths is nearest the estimate, so ``LIST_SIZE``
