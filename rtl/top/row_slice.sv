@@ -263,8 +263,8 @@ module row_slice #(
     // one that may arrive in this cycle, so with the queue draining every
     // cycle ready can stay high.
     logic [64:0] result_in_payload;
-    logic [64:0] result_entry [3];
-    logic [64:0] result_entry_next [3];
+    logic [2:0][64:0] result_entry;
+    logic [2:0][64:0] result_entry_next;
     logic        result_entry_load [3];
     logic        result_entry_clk [3];
     logic [1:0]  result_count;
