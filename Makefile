@@ -1,0 +1,134 @@
+# Build and check targets for polar_part and polar_top
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build/flow
+NUM_CORES ?= 8
+PYTHON_EXE ?= python3
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+PART := $(BUILD)/polar_part
+TOP := $(BUILD)/polar_top
+PART_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/part/*.sv)
+TOP_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+
+# DFFHQx4 has no scan twin, and the platform resets this list unless it
+# comes from make's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+STAGE = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) openroad -threads $(NUM_CORES) -no_init -exit
+
+.PHONY: synth-part floorplan-part place-part global-place-part part-views \
+	synth-top floorplan-top place-top \
+	image-part ci ci-flow early-part early-top check-floorplan clean-part clean-top
+
+# partition
+synth-part: $(PART)/1_synth.v
+floorplan-part: $(PART)/2_4_power.odb
+global-place-part: $(PART)/3_1_global.odb
+place-part: $(PART)/3_place.odb
+
+$(PART)/1_synth.v: $(PART_RTL) flow/part/synth.mk sdc/polar_part.sdc
+	mkdir -p $(PART)/reports $(PART)/logs
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/part/synth.mk WORK_HOME=$(CURDIR)/$(PART)/orfs \
+		PART_RTL="$(abspath $(PART_RTL))" synth
+	cp $(PART)/orfs/results/asap7/polar_part/base/1_2_yosys.v $@
+	cp $(PART)/orfs/reports/asap7/polar_part/base/synth_stat.txt $(PART)/reports/synth_stat.txt
+
+$(PART)/2_1_floorplan.odb: $(PART)/1_synth.v flow/setup.tcl flow/part/floorplan.tcl sdc/polar_part.sdc
+	FLOW_BUILD=$(PART) $(STAGE) flow/part/floorplan.tcl 2>&1 | tee $(PART)/logs/2_1_floorplan.log
+
+$(PART)/2_2_macros.odb: $(PART)/2_1_floorplan.odb flow/part/macros.tcl
+	FLOW_BUILD=$(PART) $(STAGE) flow/part/macros.tcl 2>&1 | tee $(PART)/logs/2_2_macros.log
+
+$(PART)/2_3_pins.odb: $(PART)/2_2_macros.odb flow/part/pins.tcl
+	FLOW_BUILD=$(PART) $(STAGE) flow/part/pins.tcl 2>&1 | tee $(PART)/logs/2_3_pins.log
+
+$(PART)/2_4_power.odb: $(PART)/2_3_pins.odb flow/part/power.tcl
+	FLOW_BUILD=$(PART) $(STAGE) flow/part/power.tcl 2>&1 | tee $(PART)/logs/2_4_power.log
+
+$(PART)/3_1_global.odb: $(PART)/2_4_power.odb flow/part/global_place.tcl
+	FLOW_BUILD=$(PART) $(STAGE) flow/part/global_place.tcl 2>&1 | tee $(PART)/logs/3_1_global.log
+
+$(PART)/3_place.odb: $(PART)/3_1_global.odb flow/part/place.tcl
+	FLOW_BUILD=$(PART) $(STAGE) flow/part/place.tcl 2>&1 | tee $(PART)/logs/3_place.log
+
+image-part: $(PART)/layout.png
+
+$(PART)/layout.png: $(PART)/3_place.odb flow/layout_boxes.tcl flow/layout_image.py
+	DATABASE=$< BOXES=$(PART)/layout_boxes.txt openroad -threads 1 -no_init -exit flow/layout_boxes.tcl
+	$(PYTHON_EXE) flow/layout_image.py $(PART)/layout_boxes.txt $@ --size 500
+
+clean-part:
+	rm -rf $(PART)
+
+# continuous integration
+# scripts/ci.sh runs the checks in three parallel groups. The top's early
+# check there takes the partition's views from its globally placed
+# database (PART_SOURCE=3_1_global) to stay within CI's time.
+ci:
+	bash scripts/ci.sh
+
+ci-flow: $(PART)/3_1_global.odb
+	FLOW_BUILD=$(PART) $(STAGE) flow/part/check.tcl 2>&1 | tee $(PART)/logs/check.log
+
+early-part: $(PART)/3_1_global.odb
+	signoff run signoff/polar_part.toml --early $(PART)/3_1_global.odb
+
+check-floorplan: $(PART)/3_1_global.odb
+	DATABASE=$(PART)/3_1_global.odb openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl
+
+# partition views for the top
+PART_SOURCE ?= 3_place
+part-views: $(PART)/polar_part_slow.lib
+
+$(PART)/polar_part_slow.lib: $(PART)/$(PART_SOURCE).odb flow/part/abstract.tcl
+	for corner in slow fast typical; do \
+		FLOW_BUILD=$(PART) FLOW_CORNER=$$corner FLOW_SOURCE=$(PART_SOURCE) \
+			$(STAGE) flow/part/abstract.tcl 2>&1 | tee $(PART)/logs/abstract_$$corner.log || exit 1; \
+	done
+
+# top
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb
+
+$(TOP)/1_synth.v: $(TOP_RTL) flow/top/synth.mk sdc/polar_top.sdc $(PART)/polar_part_slow.lib
+	mkdir -p $(TOP)/reports $(TOP)/logs
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/synth.mk WORK_HOME=$(CURDIR)/$(TOP)/orfs \
+		TOP_RTL="$(abspath $(TOP_RTL))" PART_VIEWS=$(CURDIR)/$(PART) synth
+	cp $(TOP)/orfs/results/asap7/polar_top/base/1_2_yosys.v $@
+	cp $(TOP)/orfs/reports/asap7/polar_top/base/synth_stat.txt $(TOP)/reports/synth_stat.txt
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/setup.tcl flow/top/floorplan.tcl sdc/polar_top.sdc
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART) $(STAGE) flow/top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/top/place.tcl
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART) $(STAGE) flow/top/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
+
+early-top: $(TOP)/1_synth.v
+	signoff run signoff/polar_top.toml --early $(TOP)/1_synth.v
+
+clean-top:
+	rm -rf $(TOP)
+
+# partition clock tree, routing, GDS, views and sign-off
+PART_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+PART_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: cts-part route-part gds-part views-part signoff-part
+
+cts-part: $(PART)/4_cts.odb
+route-part: $(PART)/5_route.odb
+gds-part: $(PART)/6_final.gds
+views-part: $(PART)/views/polar_part.lef
+
+$(PART)/4_cts.odb: $(PART)/3_place.odb flow/part/cts.tcl
+	FLOW_BUILD=$(PART) $(STAGE) flow/part/cts.tcl 2>&1 | tee $(PART)/logs/4_cts.log

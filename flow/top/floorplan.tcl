@@ -1,0 +1,173 @@
+# Top outline, partitions, keep-outs, pins, taps and power grid
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+set part_views $::env(PART_VIEWS)
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $part_views/polar_part.lef
+foreach corner $corners {
+    read_liberty -corner $corner $part_views/polar_part_$corner.lib
+}
+read_verilog $build_dir/1_synth.v
+link_design polar_top
+read_constraints $project_root/sdc/polar_top.sdc
+
+# Outline
+# Four partitions a row with 12 um channels between them and a 12 um
+# spine between the rows. The west margin holds the dispatcher, the
+# collector and the bus funnel, the south margin the lower row chain,
+# register port and TAP, and the north margin the upper row chain.
+set part_master [[ord::get_db] findMaster polar_part]
+set part_side [ord::dbu_to_microns [$part_master getWidth]]
+set channel 12.0
+set west_margin 24.0
+set east_margin 12.0
+set south_margin 24.0
+set north_margin 16.0
+set die_width [expr {$west_margin + 4 * $part_side + 3 * $channel + $east_margin}]
+set die_height [expr {$south_margin + 2 * $part_side + $channel + $north_margin}]
+set die_width [expr {ceil($die_width / 1.08) * 1.08}]
+set die_height [expr {ceil($die_height / 1.08) * 1.08}]
+puts [format "partition %.2f um, die %.2f x %.2f um" $part_side $die_width $die_height]
+
+set margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# The top routes to M7, and M8 and M9 carry only supply.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Partitions
+# u_part0 to u_part3 form the lower row west to east with their pins to
+# the south. The upper row is mirrored about the x axis, so its pins face
+# north and the spine carries only the passing bus.
+set block [ord::get_db_block]
+set lower_y $south_margin
+set upper_y [expr {$south_margin + $part_side + $channel}]
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$west_margin + $column * ($part_side + $channel)}]
+    place_macro -macro_name u_part$column -location [list $x $lower_y] -orientation R0
+    place_macro -macro_name u_part[expr {$column + 4}] -location [list $x $upper_y] -orientation MX
+}
+
+# Keep-outs
+# Rows go 1.08 um around each partition. The spine keeps no rows except
+# at the three channel crossings, where the bus stages and repeaters
+# stand.
+set halo [ord::microns_to_dbu 1.08]
+cut_rows -halo_width_x 1.08 -halo_width_y 1.08
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    }
+}
+set spine_bottom [ord::microns_to_dbu [expr {$south_margin + $part_side}]]
+set spine_top [ord::microns_to_dbu [expr {$upper_y}]]
+set keep [list [ord::microns_to_dbu $west_margin]]
+for {set column 1} {$column < 4} {incr column} {
+    set crossing [expr {$west_margin + $column * $part_side + ($column - 1) * $channel}]
+    lappend keep [ord::microns_to_dbu $crossing] [ord::microns_to_dbu [expr {$crossing + $channel}]]
+}
+lappend keep [ord::microns_to_dbu [expr {$west_margin + 4 * $part_side + 3 * $channel}]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
+        continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set origin [$box xMin]
+    set y [$box yMin]
+    set spans [concat [list $origin] $keep [list [$box xMax]]]
+    odb::dbRow_destroy $row
+    set piece 0
+    foreach {from to} $spans {
+        set from [expr {max($from, $origin)}]
+        set to [expr {min($to, [$box xMax])}]
+        set from [expr {$origin + int(ceil(($from - $origin) / double($site_width))) * $site_width}]
+        set count [expr {($to - $from) / $site_width}]
+        if {$count > 0} {
+            odb::dbRow_create $block ${name}_$piece $site $from $y $orient HORIZONTAL $count $site_width
+            incr piece
+        }
+    }
+}
+
+# Pins
+# Streams, clock, reset and the bus entry on the west, the bus exit on
+# the east, the register port, TAP and scan on the south. The bus ports
+# face the spine, with the streams below it and the clock above.
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_name $port]
+    }
+    return $names
+}
+set spine_middle [expr {$south_margin + $part_side + $channel / 2}]
+# The 513 bus pins need about 50 um of edge at two M4 tracks each. We
+# keep them within 36 um of the spine, so the legs to the stages stay
+# short.
+set bus_span 36.0
+set_io_pin_constraint -pin_names [port_names {pass_in_data[*] pass_in_valid}] \
+    -region left:[expr {$spine_middle - $bus_span}]-[expr {$spine_middle + $bus_span}]
+set_io_pin_constraint -pin_names [port_names {pass_out_data[*] pass_out_valid}] \
+    -region right:[expr {$spine_middle - $bus_span}]-[expr {$spine_middle + $bus_span}]
+set_io_pin_constraint -pin_names [port_names {llr_* soft_*}] \
+    -region left:0-[expr {$spine_middle - $bus_span - 2}]
+set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
+    -region left:[expr {$spine_middle + $bus_span + 2}]-$die_height
+set_io_pin_constraint -pin_names [port_names {reg_* tck tms tdi tdo trst_n scan_* test_mode}] \
+    -region bottom:0-$die_width
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid
+# Bumps stand on a 50 um pitch from (25, 25) um and alternate VDD and VSS.
+# Each bump column has an M9 pair, VDD 4 um west of the bump and VSS 4 um
+# east, so a bump's 16 um pad covers both and lands on its own net. M8
+# pairs run east-west every 25 um, and M7 straps every 10.8 um reach down
+# to the partitions' M6 straps and to the rails of the top's own rows.
+# The M6-M7 and M8-M9 vias get wider cut pitches, because pdngen's
+# defaults break the kit's via spacing there.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 6.4 -pitch 25.0 -offset 8.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.4 -pitch 50.0 -offset 20.2
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partition grid
+# The partitions bring their supplies out on M6 straps, which the top's
+# M7 straps cross.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells polar_part \
+    -grid_over_boundary -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+set report [open $report_dir/floorplan.txt w]
+puts $report [format "partition_side_um %.2f" $part_side]
+puts $report [format "die_um %.2f %.2f" $die_width $die_height]
+close $report
+
+write_db $build_dir/2_floorplan.odb

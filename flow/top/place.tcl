@@ -1,0 +1,161 @@
+# Top placement and repair
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+foreach corner $corners {
+    read_liberty -corner $corner $::env(PART_VIEWS)/polar_part_$corner.lib
+}
+read_db $build_dir/2_floorplan.odb
+read_constraints $project_root/sdc/polar_top.sdc
+relax_test_pins
+set_wire_models
+set_cell_limits
+
+# Scan flops
+# The TAP's tck flops stay unscanned, as in the partition.
+replace_scan_flops tck
+set block [ord::get_db_block]
+set register_port {}
+foreach register [all_registers -clock [get_clocks reg_clk]] {
+    dict set register_port [get_full_name $register] 1
+}
+
+# Passing-bus stages
+# Stage 1 goes to the first channel crossing of the spine and stage 2 to
+# the third, each reaching 12 um into the vertical channel above and below
+# and clear of the partitions' keep-outs. The placers stop on a region
+# beside macros this large (GPL-0304, DPL-0017), so each stage's flops and
+# clock gate are spread over their crossing and held there through global
+# placement, whose repair then buffers the legs from them. Detailed
+# placement legalises them afterwards.
+set part_master [[ord::get_db] findMaster polar_part]
+set part_side [$part_master getWidth]
+set channel [ord::microns_to_dbu 12.0]
+set halo [ord::microns_to_dbu 1.08]
+set west_margin [ord::microns_to_dbu 24.0]
+set spine_bottom [expr {[ord::microns_to_dbu 24.0] + $part_side}]
+set spine_top [expr {$spine_bottom + $channel}]
+set stage_cells {}
+foreach {stage column} {u_pass_stage1 0 u_pass_stage2 2} {
+    set left [expr {$west_margin + ($column + 1) * $part_side + $column * $channel + $halo}]
+    set right [expr {$left + $channel - 2 * $halo}]
+    set bottom [expr {$spine_bottom - $channel}]
+    set top [expr {$spine_top + $channel}]
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string match "$stage/*" [$inst getName]] &&
+            [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+            lappend members $inst
+        }
+    }
+    set columns [expr {int(ceil(sqrt([llength $members] * double($right - $left) / ($top - $bottom))))}]
+    set rows [expr {int(ceil([llength $members] / double($columns)))}]
+    set index 0
+    foreach inst $members {
+        set x [expr {$left + ($index % $columns) * ($right - $left) / $columns}]
+        set y [expr {$bottom + ($index / $columns) * ($top - $bottom) / $rows}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend stage_cells $inst
+        incr index
+    }
+    puts "$stage: [llength $members] cells moved to its crossing"
+}
+
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+foreach inst $stage_cells {
+    $inst setPlacementStatus PLACED
+}
+
+# Scan chains
+# Sixteen chains start and end on the south edge. The register-port flops
+# form chain 15 alone, because the chains carry no lock-up latches between
+# clocks. Chains 0 to 14 take the top's core flops in strips by x, each
+# strip north and back south, and then two or three of the partitions'
+# 32 chains each.
+set core_flops {}
+set port_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        if {[dict exists $register_port [$inst getName]]} {
+            lappend port_flops [list $inst $x $y]
+        } else {
+            lappend core_flops [list $inst $x $y]
+        }
+    }
+}
+set core_flops [lsort -integer -index 1 $core_flops]
+set per_chain [expr {int(ceil([llength $core_flops] / 15.0))}]
+for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain < 15} {
+        set members [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    } else {
+        set members [lsort -integer -index 1 $port_flops]
+    }
+    set half [expr {[llength $members] / 2}]
+    set order [concat [lsort -integer -increasing -index 2 [lrange $members 0 [expr {$half - 1}]]] \
+        [lsort -integer -decreasing -index 2 [lrange $members $half end]]]
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach member $order {
+        set flop [lindex $member 0]
+        [$flop findITerm SI] connect $previous
+        set output [$flop findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+            $output connect $previous
+        }
+    }
+    if {$chain < 15} {
+        for {set index $chain} {$index < 32} {incr index 15} {
+            set partition [$block findInst u_part[expr {$index / 4}]]
+            set input [$partition findITerm "scan_in\[[expr {$index % 4}]\]"]
+            $input disconnect
+            $input connect $previous
+            set output [$partition findITerm "scan_out\[[expr {$index % 4}]\]"]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$partition getName]_scan_out_[expr {$index % 4}]"]
+                $output connect $previous
+            }
+        }
+    }
+
+    # The RTL drives the scan outputs low through a buffer each.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port connect $previous
+    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+        set buffer [[lindex [$tied getITerms] 0] getInst]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $tied
+    }
+    puts "scan chain $chain: [llength $order] top flops"
+}
+
+# Repair buffers that the global placer dropped into the spine or over a
+# partition have to travel to the next crossing or margin, up to 90 um.
+detailed_placement -max_displacement {200 100}
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -repair_tns 20 -max_passes 10
+detailed_placement -max_displacement {200 100}
+check_placement -verbose
+global_connect
+
+write_db $build_dir/3_place.odb
+
+estimate_parasitics -placement
+sta::redirect_file_begin $report_dir/place_setup.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3
+sta::redirect_file_end
+sta::redirect_file_begin $report_dir/place_hold.txt
+report_checks -path_delay min -group_path_count 5 -digits 3
+sta::redirect_file_end
+sta::redirect_file_begin $report_dir/place_summary.txt
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+sta::redirect_file_end

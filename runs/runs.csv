@@ -1,0 +1,12 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+part_run1,polar_part,global placement,-0.787,-871.5,,,,12661,scan_en timed at the core period
+part_run1,polar_part,placement,-0.574,-74.7,-0.007,,,12683,scan_en relaxed in the flow; RTL paths miss
+part_run2,polar_part,global placement,-0.745,-132.6,,,,12262,macro blockages and routing layers; test pins relaxed
+part_run2,polar_part,placement,-0.611,-111.4,0.001,0,,12301,RTL paths miss; overflow from a separate global route
+top_run1,polar_top,placement,-0.467,-40.4,-0.393,,,197638,partition views from placed run 2; bus legs miss
+part_run3,polar_part,global placement,0.000,0,,,,9482,pipelined RTL; list size 6; supply pins of repair buffers unconnected
+part_run3,polar_part,placement,0.048,0,-0.003,0,,9493,worst slack +48 ps; SLVT 20.7%
+part_run4,polar_part,global placement,0.000,0,,,,9440,legalised and supplies connected; CI checks pass
+part_run4,polar_part,placement,0.033,0,-0.0005,0,,9451,worst slack +33 ps; SLVT 20.1%
+top_run2,polar_top,placement,-0.387,-29.9,,,,,bus pins narrowed; legs still buffered from the wrong crossing
+top_run3,polar_top,placement,0.047,0,-0.304,0,,161242,stages seeded before placement; top grid; partition run 4 views
