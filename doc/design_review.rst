@@ -170,8 +170,13 @@ mutant scores are given in the specification (Verification).
      - Ready rules of the interface specification (Partition frame
        interface). The slice offers a descriptor or last word for one cycle
        and again every third cycle until its captured ready shows it taken.
-       On the result side ``result_valid`` is low for at least four cycles
-       between beats.
+       On the result side ``result_valid`` is low in the cycle after every
+       taken beat. A second, independent reading of this change worked the
+       cases of the row chains cycle by cycle and found no loss,
+       duplication or deadlock. It found that the documents had claimed a
+       four-cycle gap on ``result_valid`` that a stalled sink shortens to one
+       cycle (corrected), a reset-table cell one edge late (corrected) and no
+       stated minimum reset length for the partition (now 16 cycles).
      - Partition runs ``early_load``, ``backpressure`` and ``bist``. Top run
        ``smoke`` with ``top_lengths`` into a sink ready in 10% of cycles.
        Top unit bench ``frames +stub_stall=30`` with a stand-in partition that

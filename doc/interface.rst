@@ -440,11 +440,13 @@ stream, with ``result_last`` on the last beat. Results leave in the order frames
 arrived. They carry no tag, because the top's order FIFO keeps {partition, tag}
 for each frame, and the top ends a result at the beat with ``result_last``. A
 beat is taken in a cycle in which ``result_valid`` and ``result_ready`` are both
-1, and ``result_valid`` stays 1 until then. Between two beats, also from the
-last beat of one result to the first beat of the next, ``result_valid`` is 0
-for at least four cycles. The top learns one cycle late that a result's last
-beat was taken, and its ``result_ready`` can still be 1 in the cycle after it,
-so the partition must never offer a beat in that cycle.
+1, and ``result_valid`` stays 1 until then. ``result_valid`` is 0 in the cycle
+after every taken beat, also from the last beat of one result to the first beat
+of the next. The top learns one cycle late that a beat was taken, and its
+``result_ready`` can still be 1 in the cycle after it, so the partition must
+never offer a beat in that cycle. When every beat is taken in its first cycle,
+``result_valid`` is 0 for four cycles between beats, because a beat takes five
+cycles to form. A stalled sink shortens the gap to the one cycle.
 
 ``clock_request`` is 1 in reset and while the partition is loading a frame,
 holds a frame in a buffer, decodes, runs a codeword pass, holds a result not
@@ -709,10 +711,10 @@ in reset.
        may be 1 after it, so the first descriptor can be taken on the 4th.
    * - ``polar_part`` (its own ``rst_n`` port)
      - cleared by the 1st edge that samples its ``rst_n`` low, which is the 4th
-       edge after the top's ``rst_n`` is sampled low. ``frame_in_ready`` and
+       edge that samples the top's ``rst_n`` low. ``frame_in_ready`` and
        ``result_valid`` are 0 after it.
      - ``frame_in_ready`` may be 1 after the 1st edge that samples its
-       ``rst_n`` high, the 4th after the top's ``rst_n`` is sampled high.
+       ``rst_n`` high, the 4th edge that samples the top's ``rst_n`` high.
    * - Register port
      - cleared by the 3rd ``reg_clk`` edge that samples ``reg_rst_n`` low.
        ``reg_ack`` is 0 after it.

@@ -315,8 +315,9 @@ beat then takes five cycles: two codeword reads, one cycle for the data to land,
 one to form the eight soft values and load them into the port flops, and one
 while the beat is offered on ``result_*``. The unit does not wait for the beat
 to be taken. It starts the next beat's reads at once, and holds the formed beat
-until the port flops are empty again. ``result_valid`` is therefore low for at
-least four cycles between two beats. A beat is read as soon as the codeword
+until the port flops are empty again. ``result_valid`` is therefore low in the
+cycle after every taken beat, and for four cycles between beats that are taken
+as soon as they are offered. A beat is read as soon as the codeword
 pass has written its word pair, so the readout overlaps the codeword pass.
 
 The sequencer walks the tree in order. It starts the node operations and drives
@@ -712,6 +713,11 @@ time.
        also outlast the clearing of the register port's request flop, which
        takes ``reg_rst_n``'s synchroniser and clearing edge, within four
        ``reg_clk`` cycles (40 ns).
+   * - ``rst_n`` of ``polar_part``
+     - 16 ``clk`` cycles, with ``clk`` running
+     - the partition's own clearing edge, with its clock gates opened by the
+       reset itself, and margin. The partition bench resets it for exactly 16
+       cycles, and the top holds it low as long as its own ``rst_n``.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles, with ``reg_clk`` running
      - two synchroniser stages, the clearing edge and one cycle of margin

@@ -115,6 +115,7 @@ module polar_part_tb;
     int     completed_order [$];
     int     busy_edges;
     bit     result_pending;
+    bit     result_taken;
     logic [63:0] pending_data;
     logic   pending_last;
     longint last_word_cycle [0:CASE_FRAMES-1];
@@ -146,6 +147,7 @@ module polar_part_tb;
         frames_completed = 0;
         busy_edges = 0;
         result_pending = 1'b0;
+        result_taken = 1'b0;
         pending_data = '0;
         pending_last = 1'b0;
         bist_request_cycle = 0;
@@ -190,6 +192,7 @@ module polar_part_tb;
             buffers_released = 0;
             busy_edges = 0;
             result_pending = 1'b0;
+            result_taken = 1'b0;
         end else if (checking) begin
             reset_edges = 0;
             if ($isunknown({frame_in_ready, result_valid, buffer_release, clock_request, bist_clock_request})) begin
@@ -227,9 +230,13 @@ module polar_part_tb;
                     fail("result beat changed before it was taken");
                 end
             end
+            if (result_taken && result_valid !== 1'b0) begin
+                fail("result_valid high in the cycle after a taken beat");
+            end
             if (result_valid && result_ready) begin
                 check_result_beat();
             end
+            result_taken = result_valid && result_ready;
             result_pending = result_valid && !result_ready;
             pending_data = result_data;
             pending_last = result_last;
