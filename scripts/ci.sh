@@ -46,9 +46,14 @@ own_checks() {
     run_step xprop-top bash scripts/xprop_reset.sh polar_top --work build/ci/xprop_top
 }
 
-function_checks &
-flow_checks &
-own_checks &
+# all three groups, or those named on the command line
+groups=("$@")
+if [ ${#groups[@]} -eq 0 ]; then
+    groups=(function_checks flow_checks own_checks)
+fi
+for group in "${groups[@]}"; do
+    "$group" &
+done
 wait
 
 passed=$(grep -c '^PASS' "$logs/verdicts")
