@@ -1056,7 +1056,7 @@ design review lists the run that covers each of its findings.
    * - Mutants, control logic
      - 14 of 20
      - 18 of 20
-     - 13 of 20, open
+     - 15 of 20
 
 The partition's smoke run includes three frames whose list is reordered after
 its last sort. Frozen bits after the last information bit still move the
@@ -1066,10 +1066,10 @@ disagreeing path is exercised for 14 of the 15 pairs of six paths. The top's
 smoke run sends the ``top_lengths`` set (n = 8 and 9 to every partition) into a
 sink that is ready in 10% of cycles, so results back up into every row slice.
 
-Seven control mutants of the top survive. Six of them change no port under a
-host that keeps to the TAP and register-port protocols, or only save power, for
-example the nested SIB's shift cell left without reset, which Capture-DR always
-loads before Shift-DR. The seventh is a gap in the top bench. It changes the
-load of the east-end slice's result queue when a take and a pop meet at one
-entry, and no run reaches that case, not even with the 10% sink. The control
-bar of the top is therefore not met yet and stands in the pending list.
+Five control mutants of the top survive the CI run. Four of them change no
+port under a host that keeps to the TAP and register-port protocols, or only
+save power, for example the register port's start taken while ``reg_ack`` is
+still high, which only a host that breaks the four-phase handshake reaches. The
+fifth is a gap in the top bench. It changes the load of the east-end slice's
+result queue when a take and a pop meet at one entry, and no run reaches that
+case, not even with the 10% sink.

@@ -92,7 +92,7 @@ proc replace_scan_flops {unscanned_clocks} {
             continue
         }
         set name [$inst getName]
-        if {[dict exists $unscanned $name]} {
+        if {[dict exists $unscanned [string map {\\ {}} $name]]} {
             continue
         }
         set nets {}

@@ -10,3 +10,5 @@ part_run4,polar_part,global placement,0.000,0,,,,9440,legalised and supplies con
 part_run4,polar_part,placement,0.033,0,-0.0005,0,,9451,worst slack +33 ps; SLVT 20.1%
 top_run2,polar_top,placement,-0.387,-29.9,,,,,bus pins narrowed; legs still buffered from the wrong crossing
 top_run3,polar_top,placement,0.047,0,-0.304,0,,161242,stages seeded before placement; top grid; partition run 4 views
+part_run5,polar_part,placement,0.033,0,-0.0005,0,,9451,run 4 repeated from a clean build folder; same figures
+top_run4,polar_top,placement,0.017,0,-0.298,0,,161931,top scan stitched in 16 chains

@@ -1,5 +1,5 @@
-Top runs 2 and 3: passing-bus stages seeded before placement
-============================================================
+Top runs 2 to 4: bus stages seeded before placement, grid and scan
+=================================================================
 
 Run 2 kept the partition views of run 1 and only narrowed the bus pins to
 36 um either side of the spine. The outer legs still failed by the same
@@ -40,8 +40,7 @@ Placement time            11 min        10 min        5 min
 A global route of run 3 left M7 almost unused (0.31%) and M2 at 21%.
 The hold figures come from partition views written before any clock
 tree, whose clock pin is one unbuffered net of 375 fF, and are not
-meaningful until the partition has a tree. The top has no scan stitching
-yet.
+meaningful until the partition has a tree.
 
 .. image:: top_run3.png
    :width: 500
@@ -55,5 +54,17 @@ clocks. Yosys leaves that as a memory it cannot map::
     Warning: Cell row_slice$polar_top.u_north_chain.g_column[0].u_slice.result_entry is an unmapped internal cell of type $mem_v2.
     ERROR: Found 8 problems in 'check -assert'.
 
-The top's synthesis and its early check fail until the entries are
-separate registers.
+Once the entries were kept as one packed register, the top synthesised
+again (21,320 cells with the eight partitions) and its early check
+passed lock, exceptions, constrained and sdc. Runs 3 and 4 were placed
+from the earlier netlist.
+
+Run 4 added scan to the top. The register port's 81 flops form chain 15
+alone, because the chains carry no lock-up latches, and chains 0 to 14
+take 362 to 373 of the top's core flops each and then two or three of the
+partitions' 32 chains. The TAP's 71 ``tck`` flops stay unscanned. The
+first attempt put only 7 flops in chain 15: odb escapes the brackets in
+an instance name (``request_wdata\[29\]``) and the timer does not, so the
+names are now compared without them. With scan the worst setup slack is
++17.1 ps, hold -298.1 ps (same caveat as above), 161,931 um2 and no
+global-route overflow.

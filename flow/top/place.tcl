@@ -10,13 +10,16 @@ set_wire_models
 set_cell_limits
 
 # Scan flops
-# The TAP's tck flops stay unscanned, as in the partition.
-replace_scan_flops tck
+# The TAP's tck flops stay unscanned, as in the partition. The register
+# port's flops are listed first, because their replacements keep the names
+# but not the timer's view of their clock. odb escapes the brackets in a
+# name and the timer does not, so names are compared without them.
 set block [ord::get_db_block]
 set register_port {}
 foreach register [all_registers -clock [get_clocks reg_clk]] {
     dict set register_port [get_full_name $register] 1
 }
+replace_scan_flops tck
 
 # Passing-bus stages
 # Stage 1 goes to the first channel crossing of the spine and stage 2 to
@@ -76,7 +79,7 @@ set port_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
-        if {[dict exists $register_port [$inst getName]]} {
+        if {[dict exists $register_port [string map {\\ {}} [$inst getName]]]} {
             lappend port_flops [list $inst $x $y]
         } else {
             lappend core_flops [list $inst $x $y]
