@@ -1,0 +1,86 @@
+# harmattan-scl
+
+A soft-output polar list decoder for a base-station baseband chip, in ASAP7 at 850 MHz.
+The MIMO receiver sends each codeword's channel LLRs over a 64-bit AXI4-Stream and takes
+back one 8-bit soft value per coded bit for its next detection pass. Eight copies of one
+hardened partition, `polar_part`, decode codes of up to 1,024 bits with a list of six paths.
+The top, `polar_top`, holds the frame dispatcher, the result collector, the register port,
+the IEEE 1149.1 TAP with an IEEE 1687 network into every partition's memory BIST, and a
+512-bit passing bus from the detector to the channel estimator.
+
+![Placed partition](runs/part_run3.png)
+
+The partition placed in run 3 (138 um square): path memories and channel buffers in two
+columns along the west and east edges, the partial-sum memory at the north centre and the
+codeword memory at the south centre, with the datapath between them.
+
+**The design is not signed off.** Both levels are placed. The partition's clock tree and
+routing are being brought up, and no full `signoff` run has been made yet, so the table below
+is the list of what is open.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Decode time, N = 1024, K <= 512 | 8,000 cycles (design target 7,600) | 7,038 cycles back to back | partition bench `+test=workload` (`signoff run signoff/polar_part.toml --only bench`), commit 0e46c19 |
+| Throughput, eight partitions | 870 Mb/s | 989.8 Mb/s | top bench `+test=workload`, commit 0e46c19 |
+| Pointer loop | 6 cycles | 5 cycles | RTL assertion in every bench run; `model/schedule.py` |
+| Partition cells | estimate 24,000, ceiling 48,000 | 50,171 after flow synthesis (45,555 without buffers and ties) | runs/part_run3.rst |
+| Top cells | estimate 12,000, ceiling 24,000 | about 12,900 (Yosys, partitions as black boxes) | top RTL synthesis, commit 7950eed |
+| Partition setup, slow corner, placed | WNS >= -0.059 ns (placement target) | +0.033 ns (ideal clocks, estimate) | runs/part_run4.rst |
+| Top setup, slow corner, placed | 0 ns | -0.467 ns (passing-bus legs, old partition views) | runs/top_run1.rst |
+| SLVT share | at most 28% of cells | 20.1% (partition, placed) | runs/part_run4.rst |
+| Clock-gated flops | at least 95% | 97.05% (partition synthesis) | `scripts/clock_gating.py` |
+| Idle power | at most 15% of full load | 10.3% of a busy partition (estimate: partition only, no parasitics) | `scripts/power_ratios.py` |
+| Partial-load power | at most 40% of full load | not measured at the top | |
+| Static IR drop | 3% at 1.25 x full load | not run | |
+| Partition outline | near square at 54% | 138.24 um square, 49.4% before the clock tree | runs/part_run4.rst |
+| Hold, DRC, LVS, antennas | clean | not run | |
+| Mutants | 85% of 30, 70% of 20 | partition 26/30 and 18/20; top 26/30 and 15/20 | `signoff run ... --only mutants` in CI, commit 6e80edc |
+| Coverage | 90% lines and branches | 99.3% lines at both levels | `signoff run ... --only coverage` |
+
+Figures that rest on the SRAMs' typical-only timing view or on the macro power estimates
+are estimates. The list size was set to six from the trial synthesis (runs/list_size.rst):
+at eight paths the partition came to 70,969 cells.
+
+## Tools
+
+The project needs these installed tools, used where they lie:
+
+- `signoff`, the sign-off command. Only its SIGNOFF PASS counts as signed off.
+- OpenROAD and OpenSTA, OpenROAD-flow-scripts (synthesis, in `$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, KLayout.
+- Verilator 5 (benches) and Icarus Verilog (four-state runs).
+- Python 3 with NumPy (model, vectors and own checks).
+
+## Build and test
+
+The test command is `make ci` (also what `.ci/run` calls). It runs, in parallel:
+
+- `signoff run` with `lock,design,bench,coverage,mutants` on both levels;
+- the partition flow through global placement (`make ci-flow`), which fails on an
+  unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+  unconnected supply, then `scripts/check_floorplan.tcl` and `signoff run --early` on both
+  levels;
+- the model's self-checks, the unit benches, the four-state reset runs and
+  `scripts/check_failures.sh`, which shows each own check failing on its bad input.
+
+It ends with one `N passed, N failed` line and takes about 45 minutes on 15 cores.
+
+Other targets: `make place-part`, `make place-top` (placed databases under `build/flow/`),
+`python3 model/gen_cases.py` (regenerates `tests/cases/`), `python3 model/schedule.py`
+(cycle schedule and port-cycle report).
+
+## Layout of the repository
+
+| Folder | Holds |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top |
+| `tb/` | the two self-checking benches and the macro and ICG models |
+| `model/` | the bit-exact Python model, the cycle schedule and the vector generator |
+| `tests/` | `cases/` vectors, `unit/` unit benches, `model/` model checks, `xprop/` four-state runs |
+| `sdc/` | constraints by level and mode |
+| `flow/` | ORFS synthesis settings and our own Tcl stages |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `scripts/` | own checks and the CI runner |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | the run table and a record of each run that decided something |
