@@ -12,3 +12,4 @@ top_run2,polar_top,placement,-0.387,-29.9,,,,,bus pins narrowed; legs still buff
 top_run3,polar_top,placement,0.047,0,-0.304,0,,161242,stages seeded before placement; top grid; partition run 4 views
 part_run5,polar_part,placement,0.033,0,-0.0005,0,,9451,run 4 repeated from a clean build folder; same figures
 top_run4,polar_top,placement,0.017,0,-0.298,0,,161931,top scan stitched in 16 chains
+part_run6,polar_part,placement,0.033,0,-0.0005,0,,9451,make place-part in a clean clone of 0df817a (CI flow group passed there); same figures as run 4
