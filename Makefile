@@ -132,3 +132,30 @@ views-part: $(PART)/views/polar_part.lef
 
 $(PART)/4_cts.odb: $(PART)/3_place.odb flow/part/cts.tcl
 	FLOW_BUILD=$(PART) $(STAGE) flow/part/cts.tcl 2>&1 | tee $(PART)/logs/4_cts.log
+
+$(PART)/5_route.odb: $(PART)/4_cts.odb flow/part/route.tcl
+	FLOW_BUILD=$(PART) $(STAGE) flow/part/route.tcl 2>&1 | tee $(PART)/logs/5_route.log
+
+$(PART)/6_final.odb: $(PART)/5_route.odb flow/part/finish.tcl
+	FLOW_BUILD=$(PART) $(STAGE) flow/part/finish.tcl 2>&1 | tee $(PART)/logs/6_final.log
+
+# The stream takes the platform's KLayout technology with LEF paths
+# relative to the DEF, or the GDS loses its vias with only a warning. The
+# SRAMs have no layout in the kit and stay empty cells.
+$(PART)/6_final.gds: $(PART)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(PART)/klayout.lyt --lef-files $(PART_LEFS) --reference-dir $(PART)
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=polar_part -rd in_def=$(PART)/6_final.def \
+		-rd in_files="$(PART_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(PART)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PART)/logs/6_gds.log
+
+# Each corner in a session of its own; the slow one writes the LEF last.
+$(PART)/views/polar_part.lef: $(PART)/6_final.odb flow/part/views.tcl
+	for corner in fast typical slow; do \
+		FLOW_BUILD=$(PART) FLOW_CORNER=$$corner $(STAGE) flow/part/views.tcl \
+			2>&1 | tee $(PART)/logs/views_$$corner.log || exit 1; \
+	done
+
+SIGNOFF_OUT ?= build/signoff/polar_part
+signoff-part: $(PART)/6_final.gds
+	signoff run signoff/polar_part.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)

@@ -13,3 +13,7 @@ top_run3,polar_top,placement,0.047,0,-0.304,0,,161242,stages seeded before place
 part_run5,polar_part,placement,0.033,0,-0.0005,0,,9451,run 4 repeated from a clean build folder; same figures
 top_run4,polar_top,placement,0.017,0,-0.298,0,,161931,top scan stitched in 16 chains
 part_run6,polar_part,placement,0.033,0,-0.0005,0,,9451,make place-part in a clean clone of 0df817a (CI flow group passed there); same figures as run 4
+part_route1,polar_part,clock tree,0.032,0,0.006,,,9685,BUFx12 tree; SRAM clocks 30 ps ahead of the mean flop; placement parasitics
+part_route1,polar_part,global route,0.002,0,0.010,0,,9693,repair on global-route parasitics
+part_route1,polar_part,detailed route,-0.009,-0.015,0.003,0,0,9693,extracted parasitics; 18 pins over the slew limit
+part_route1,polar_part,sign-off,-0.009,-0.015,0.003,0,0,9693,SIGNOFF FAIL: structure slack electrical record

@@ -71,3 +71,8 @@ scheme = "qualified"
 from = ["u_mbist.fail"]
 to = ["u_ijtag.bist_cell", "u_ijtag.diagnosis_cell"]
 reason = "the fail flags hold from done until 128 clk cycles after it falls, and tck captures them only while the synchronised done is high"
+
+[[allow]]
+what = "unread_input"
+names = ["frame_in_last", "test_mode"]
+reason = "The partition frames a frame by the descriptor's n, so frame_in_last is carried for the protocol only; test_mode bypasses reset synchronisers, and the partition has none (its rst_n comes synchronised from the top)"

@@ -97,14 +97,14 @@ estimate_parasitics -placement
 # On the gate level an SRAM is clocked about 140 ps ahead of the flops,
 # which its write paths (address, enable, data) pay for in setup while its
 # read paths keep 400 ps and more. Buffers in front of each SRAM clock
-# pin bring it to 60 ps ahead of the mean flop arrival at the slow corner.
+# pin bring it to 30 ps ahead of the mean flop arrival at the slow corner.
 # The remaining lead still gives the SRAM inputs some hold margin.
 proc sram_clock_lead {inst mean} {
     set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
     set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
     return [expr {($mean - $arrival) * 1e12}]
 }
-set target_lead 60.0
+set target_lead 30.0
 set mean [dict get [lindex [::clock_arrival::measure clk] 2] slow]
 for {set pass 0} {$pass < 8} {incr pass} {
     set added 0
@@ -132,9 +132,10 @@ foreach inst $macros {
     puts [format "%s clocked %.1f ps ahead of the mean flop" [$inst getName] [sram_clock_lead $inst $mean]]
 }
 
-# The hold margin covers the few picoseconds that flat timing of the top
-# finds beyond the block's own figure.
-repair_timing -setup -repair_tns 100 -max_passes 10
+# Setup is repaired with 20 ps in hand for global routing, which reads
+# worse than placement here. The hold margin covers the few picoseconds
+# that flat timing of the top finds beyond the block's own figure.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
