@@ -136,7 +136,11 @@ $(PART)/4_cts.odb: $(PART)/3_place.odb flow/part/cts.tcl
 $(PART)/5_route.odb: $(PART)/4_cts.odb flow/part/route.tcl
 	FLOW_BUILD=$(PART) $(STAGE) flow/part/route.tcl 2>&1 | tee $(PART)/logs/5_route.log
 
-$(PART)/6_final.odb: $(PART)/5_route.odb flow/part/finish.tcl
+# Repair on extracted parasitics, rerouting only the nets it touches
+$(PART)/5_eco.odb: $(PART)/5_route.odb flow/part/eco.tcl
+	FLOW_BUILD=$(PART) $(STAGE) flow/part/eco.tcl 2>&1 | tee $(PART)/logs/5_eco.log
+
+$(PART)/6_final.odb: $(PART)/5_eco.odb flow/part/finish.tcl
 	FLOW_BUILD=$(PART) $(STAGE) flow/part/finish.tcl 2>&1 | tee $(PART)/logs/6_final.log
 
 # The stream takes the platform's KLayout technology with LEF paths

@@ -88,9 +88,7 @@ power (32.7 mW), equivalence, gatesim, mutants and the frame-cycle goal
 
 These are the leaf LLR to path-metric paths of the sort, which were
 already the tightest flop paths after the tree (+32 ps). Global-route
-repair brought them to +2 ps and extraction took another 11 ps. An ECO
-round on the routed database (``flow/part/eco.tcl``) repairs them on
-the extracted parasitics.
+repair brought them to +2 ps and extraction took another 11 ps.
 
 ``electrical``. Up to 16 pins exceed the library's 320 ps transition,
 the worst at FF::
@@ -99,8 +97,7 @@ the worst at FF::
 
 They sit on two nets in ``g_path[3]`` and on the buffer pair
 ``place2537``/``place2538``, whose routed wires are longer than the
-estimates that ``repair_design`` sized them for. The ECO round runs
-``repair_design`` on the extracted parasitics.
+estimates that ``repair_design`` sized them for.
 
 ``structure``. Two inputs are not read by the netlist::
 
@@ -112,6 +109,36 @@ reads them or the sign-off configuration lists them with a reason.
 ``record``. ``runs/signoff.csv`` has no row for the partition yet. It is
 written by a run with ``--record`` once the figures are final.
 
+Routed ECO
+----------
+
+``flow/part/eco.tcl`` now stands between routing and fill. It reads the
+routed database with its extracted SPEF at both corners, runs
+``repair_design`` and setup and hold repair, legalises, destroys the wires
+of every net on a new, resized or moved cell (251 nets) and routes them
+again. It added 3 slew buffers and 87 hold buffers and swapped 19 cells to
+SLVT. Detailed routing ended clean after four passes (638, 178, 145 and 0
+markers). ``signoff run signoff/polar_part.toml -j 6 --only
+slack,electrical,routing,clocks,placement,equiv`` on the new
+``6_final.odb`` and ``6_final.gds`` passed all six checks:
+
+=========================  ===============  ===============
+Figure                     Before the ECO   After the ECO
+=========================  ===============  ===============
+Setup WNS, SS              -8.8 ps          +11.3 ps
+Setup TNS, SS              -14.8 ps         0
+Worst hold (FF)            +3.2 ps          +9.6 ps
+Pins over the slew limit   16 (FF)          0
+Router markers             0                0
+Clock-pin slew, TT         52.1 ps          52.0 ps
+Port skew                  53.1 ps          53.3 ps
+Design area                9,693 um2        9,700 um2
+=========================  ===============  ===============
+
+The ECO database has not had a full sign-off run. DRC, LVS, grid, IR,
+power, gatesim and the other checks passed on the database before the
+ECO only, and ``structure`` and ``record`` still fail as above.
+
 Not checked here: the views in ``build/flow/polar_part/views`` were
-written but not read by the top, and no flat timing across the partition
+written from the database before the ECO and not read by the top, and no flat timing across the partition
 boundary was run.
