@@ -208,7 +208,11 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/top/cts.tcl flow/top/exceptions.tcl
 	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(STAGE) flow/top/cts.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 	$(STAMPS) record $@
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/top/route.tcl flow/top/exceptions.tcl
+$(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb flow/top/global_route.tcl flow/top/exceptions.tcl
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(STAGE) flow/top/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_global_route.log
+	$(STAMPS) record $@
+
+$(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb flow/top/route.tcl flow/top/exceptions.tcl
 	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(STAGE) flow/top/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 	$(STAMPS) record $@
 
