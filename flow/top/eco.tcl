@@ -100,10 +100,9 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # untouched flop without an access point. The nets on that pin's cell
 # then lose their wires too, and the router runs again.
 for {set round 1} {1} {incr round} {
-    utl::redirectStringBegin
+    utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
-    set output [utl::redirectStringEnd]
-    puts -nonewline $output
+    set output [utl::teeStringEnd]
     if {!$failed} {
         break
     }
