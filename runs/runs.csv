@@ -36,3 +36,4 @@ top_route4d,polar_top,global route,,,,34,,,"as 4b with an M2-M3 reserve of 0.2; 
 top_route5,polar_top,clock tree,0.000,0.0,-0.004,,,163279,"route 3 recipe with the grid to the die edge, V6 at 78 nm cut pitch and 5 leaf copies; 6047 hold buffers"
 top_route5,polar_top,global route,-0.079,-0.256,-0.023,0,,163656,"no overflow in 7 rounds (825,778 um); setup repair left -47 ps; stopped by the 50 ps gate"
 top_route6,polar_top,global route,-0.020,-0.051,-0.023,0,,163656,"route 5 from its tree, constraints read on global-route parasitics; detailed routing started"
+top_route6,polar_top,detailed route,0.021,0.0,-0.030,0,0,163656,"53 iterations in 2 h 47 min at 8 threads; 892 pins over the slew limit, hold at the passing bus input"
