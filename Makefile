@@ -121,7 +121,7 @@ place-top: $(TOP)/3_place.odb
 $(TOP)/1_synth.v: $(TOP_RTL) flow/top/synth.mk sdc/polar_top.sdc $(PART_VIEWS)/polar_part.lef
 	mkdir -p $(TOP)/reports $(TOP)/logs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/synth.mk WORK_HOME=$(CURDIR)/$(TOP)/orfs \
-		TOP_RTL="$(abspath $(TOP_RTL))" PART_VIEWS=$(CURDIR)/$(PART_VIEWS) synth
+		TOP_RTL="$(abspath $(TOP_RTL))" PART_VIEWS=$(abspath $(PART_VIEWS)) synth
 	cp $(TOP)/orfs/results/asap7/polar_top/base/1_2_yosys.v $@
 	cp $(TOP)/orfs/reports/asap7/polar_top/base/synth_stat.txt $(TOP)/reports/synth_stat.txt
 	$(STAMPS) record $@

@@ -816,8 +816,15 @@ Every gate inside the partition opens while ``rst_n`` is low, so the synchronous
 resets act. A path's gate opens only while that path is valid in a decode,
 during a sort and at the start of a frame. At the top the data flops of the
 passing bus, the row chain slices and the order FIFO load only with a transfer
-and sit behind gates as well. At least 95% of the flops of each level must be
-behind a gate. All gates use the wrapper ``clock_gate`` around
+and sit behind gates as well. So do the control flops that hold their value
+between events. Each row slice stops the clock of its handshake flops and hold
+count while no beat, grant or result passes through it. The dispatcher's
+framing, frame settings and credits, the collector's frame settings, the order
+FIFO's pointers and the settings registers are gated with their load
+conditions. Left on the free clock are the TAP (tck), the synchronisers, the
+reset pipeline of each slice, the two valid flops of the passing bus, and the
+one-bit handshake flops that load in every cycle. At least 95% of the flops of
+each level must be behind a gate. All gates use the wrapper ``clock_gate`` around
 ``ICGx1_ASAP7_75t_L``.
 
 Workloads and budget

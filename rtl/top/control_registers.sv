@@ -61,8 +61,18 @@ module control_registers (
         end
     end
 
-    // Settings
-    always_ff @(posedge clk) begin
+    // Settings. The gate opens on every access rather than on writes alone,
+    // so its enable takes nothing from the reg_clk request flops.
+    logic settings_clk;
+
+    clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (perform || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk) begin
         if (!rst_n) begin
             dispatch_enable <= 1'b1;
             partition_enable <= 8'hFF;

@@ -159,7 +159,17 @@ module frame_dispatcher (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Framing moves only with a beat
+    logic framing_clk;
+
+    clock_gate u_framing_gate (
+        .clk         (clk),
+        .enable      (take || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (framing_clk)
+    );
+
+    always_ff @(posedge framing_clk) begin
         if (!rst_n) begin
             phase <= PHASE_DESCRIPTOR;
             beat_count <= 7'd0;
@@ -169,12 +179,20 @@ module frame_dispatcher (
         end
     end
 
+    // Frame settings, loaded with the descriptor
+    logic dispatch_clk;
+
+    clock_gate u_dispatch_gate (
+        .clk         (clk),
+        .enable      (dispatch),
+        .test_enable (scan_en),
+        .gated_clk   (dispatch_clk)
+    );
+
     // N/64 mask beats, and eight LLR beats for each of them
-    always_ff @(posedge clk) begin
-        if (dispatch) begin
-            mask_last_index <= 4'hF >> (4'd10 - descriptor_n);
-            frame_partition <= choice_partition;
-        end
+    always_ff @(posedge dispatch_clk) begin
+        mask_last_index <= 4'hF >> (4'd10 - descriptor_n);
+        frame_partition <= choice_partition;
     end
 
     assign between_frames = phase == PHASE_DESCRIPTOR;
@@ -199,14 +217,22 @@ module frame_dispatcher (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (dispatch) begin
-            order_partition <= choice_partition;
-            order_tag <= llr_tdata[15:0];
-        end
+    always_ff @(posedge dispatch_clk) begin
+        order_partition <= choice_partition;
+        order_tag <= llr_tdata[15:0];
     end
 
-    always_ff @(posedge clk) begin
+    // Credits and the round-robin pointer move only on a dispatch or a release
+    logic credit_clk;
+
+    clock_gate u_credit_gate (
+        .clk         (clk),
+        .enable      (order_push || buffer_release != 8'd0 || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (credit_clk)
+    );
+
+    always_ff @(posedge credit_clk) begin
         if (!rst_n) begin
             last_partition <= 3'd7;
         end else if (order_push) begin
@@ -219,7 +245,7 @@ module frame_dispatcher (
 
         assign spend = order_push && order_partition == partition;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge credit_clk) begin
             if (!rst_n) begin
                 credit[partition] <= 2'd2;
             end else if (spend != buffer_release[partition]) begin

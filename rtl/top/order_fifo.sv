@@ -18,7 +18,17 @@ module order_fifo (
     logic [5:0]        count;
     wire  [31:0][18:0] entry;
 
-    always_ff @(posedge clk) begin
+    // Pointers and count move only on a push or a pop
+    logic pointer_clk;
+
+    clock_gate u_pointer_gate (
+        .clk         (clk),
+        .enable      (push || pop || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
         if (!rst_n) begin
             write_pointer <= 5'd0;
             read_pointer <= 5'd0;

@@ -70,14 +70,20 @@ module result_collector (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (start) begin
-            streaming_north <= order_partition[2];
-            current_tag <= order_tag;
-        end
-    end
+    // Frame settings, loaded at the start of a frame. The grant column is
+    // read only with a grant valid, which follows a start.
+    logic start_clk;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+        streaming_north <= order_partition[2];
+        current_tag <= order_tag;
         grant_column <= order_partition[1:0];
     end
 

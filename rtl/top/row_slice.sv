@@ -73,6 +73,9 @@ module row_slice #(
     // takes a beat, and it reaches the gate through our capture flop.
     localparam logic [2:0] HOLD_CYCLES = 3'd4;
 
+    // Handshake state runs on a clock that stops while the slice is empty
+    logic control_clk;
+
     // Channel word slice
     logic [66:0] frame_in_payload;
     logic [66:0] frame_main;
@@ -116,7 +119,7 @@ module row_slice #(
     logic       main_last_next;
     logic       offer_next;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         ready_seen <= frame_in_ready;
     end
 
@@ -151,7 +154,7 @@ module row_slice #(
 
     assign offer_next = main_local_next && (!pulsed_next || pulse_wait_next == 2'd0);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (!rst_n) begin
             frame_main_local <= 1'b0;
             frame_main_onward <= 1'b0;
@@ -208,7 +211,7 @@ module row_slice #(
 
     assign grant_here = west_grant_valid && west_grant_column == COLUMN_INDEX;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (!rst_n) begin
             east_grant_valid <= 1'b0;
         end else begin
@@ -216,7 +219,7 @@ module row_slice #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         east_grant_column <= west_grant_column;
     end
 
@@ -230,11 +233,11 @@ module row_slice #(
     logic [64:0] result_seen;
     logic        result_capture_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         result_seen_valid <= result_valid;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (!rst_n) begin
             result_ready_seen <= 1'b0;
         end else begin
@@ -318,7 +321,7 @@ module row_slice #(
 
     assign result_armed_next = grant_here || (result_armed && !(local_take && result_seen[64]));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (!rst_n) begin
             result_count <= 2'd0;
             result_armed <= 1'b0;
@@ -391,7 +394,7 @@ module row_slice #(
 
     assign transfer_active = frame_main_local || result_armed;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (!rst_n) begin
             hold_count <= 3'd0;
         end else if (transfer_active) begin
@@ -413,6 +416,40 @@ module row_slice #(
         .enable      (clock_enable),
         .test_enable (scan_en),
         .gated_clk   (partition_clk)
+    );
+
+    // Handshake clock gate
+    //
+    // The handshake flops and the hold count would only reload their own
+    // values while no beat is held or arriving, no grant passes, the result
+    // queue is empty with ready low and the hold count is zero, so their
+    // clock stops then. The captured result valid and frame ready are read
+    // only in the cycle after a high ready or an offer, whose edge the gate
+    // let through, so neither is stale when read. The two readies towards the
+    // neighbours reset low and keep the clock on until they rise.
+    logic control_enable;
+
+    assign control_enable = frame_main_local
+                         || frame_main_onward
+                         || frame_skid_valid
+                         || west_frame_valid
+                         || !west_frame_ready
+                         || west_grant_valid
+                         || east_grant_valid
+                         || result_armed
+                         || result_ready
+                         || result_ready_seen
+                         || result_count != 2'd0
+                         || east_result_valid
+                         || !east_result_ready
+                         || hold_count != 3'd0
+                         || !rst_n;
+
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
     );
 
 endmodule
