@@ -37,3 +37,5 @@ top_route5,polar_top,clock tree,0.000,0.0,-0.004,,,163279,"route 3 recipe with t
 top_route5,polar_top,global route,-0.079,-0.256,-0.023,0,,163656,"no overflow in 7 rounds (825,778 um); setup repair left -47 ps; stopped by the 50 ps gate"
 top_route6,polar_top,global route,-0.020,-0.051,-0.023,0,,163656,"route 5 from its tree, constraints read on global-route parasitics; detailed routing started"
 top_route6,polar_top,detailed route,0.021,0.0,-0.030,0,0,163656,"53 iterations in 2 h 47 min at 8 threads; 892 pins over the slew limit, hold at the passing bus input"
+top_route6,polar_top,eco,,,,,,,"884 slew nets (674 buffers) and 434 hold endpoints (1,208 buffers); router stopped with DRT-1231 on an untouched flop's SE pin after 26 min; retry stopped"
+top_route6,polar_top,sign-off,0.023,0.0,-0.032,,0,163656,"full sign-off run without the ECO: drc clean (pending row removed), IR 6.70%, 892 slew pins, hold at the bus input"

@@ -10,7 +10,7 @@ the IEEE 1149.1 TAP with an IEEE 1687 network into every partition's memory BIST
 
 ![Placed partition](runs/part_run3.png)
 
-![Routed top](runs/top_route3.png)
+![Routed top](runs/top_route6.png)
 
 The partition placed in run 3 (138 um square): path memories and channel buffers in two
 columns along the west and east edges, the partial-sum memory at the north centre and the
@@ -32,7 +32,18 @@ first crossing and were dropped (runs/top_route4.rst). Route 5, route 3's recipe
 new grid, stopped before detailed routing at -79 ps of setup on input-port paths, because
 the route stage chose the port budgets' reference register before any wire was estimated
 (runs/top_route5.rst). Route 6 reads the constraints on global-route parasitics, passed
-the stage's gate at -19.9 ps and went into detailed routing (runs/top_route6.rst). The open items are in `signoff/pending` and in the table below.
+the stage's gate at -19.9 ps and routed to zero violations with setup met (+22.9 ps in
+sign-off). Its ECO repaired the slew and hold misses but the detailed router stopped on a
+pin without an access point, as on route 3, so route 6 went to GDS without it. Its full
+`signoff run` (commit 28eda2c) ends in SIGNOFF FAIL with 23 checks passing: DRC is clean
+now, and IR drop (6.70% against 1.8%), hold at the bus input (-31.9 ps), slew on the bus
+legs, clock-pin slew on 12 registers and the scan-output budgets remain open
+(runs/top_route6.rst). The open items are in `signoff/pending` and in the table below.
+
+Since commit 5750009 the top RTL gates the row slices' handshake, the dispatcher, the
+collector, the order FIFO and the settings registers (97.08% of the top's own flops on
+synthesis, from 93.00%), which the clock-gating check asked for. Routes 3 to 6 were made
+on the RTL before that commit; the next top run starts from synthesis.
 
 The RTL is frozen: later changes need a reason from a report, a review or a failing test.
 
@@ -48,16 +59,17 @@ The RTL is frozen: later changes need a reason from a report, a review or a fail
 | Partition setup, slow corner, placed | WNS >= -0.059 ns (placement target) | +0.033 ns (ideal clocks, estimate) | runs/part_run4.rst, repeated from a clean clone (part_run6) |
 | Partition setup and hold, routed, every mode and corner | 0 ns | setup +0.011 ns at SS, hold +0.010 ns at FF (SRAM typical view, estimate) | `signoff run signoff/polar_part.toml --record` (SIGNOFF PASS), runs/signoff.csv, commit 649959f |
 | Partition flat timing in sta, every mode and corner | 0 ns | setup +11.3 ps, hold +9.6 ps (estimate) | `make flat-timing-part`, runs/checks_final1.rst |
-| Top setup and hold | 0 ns | route 3, extracted in the flow before the ECO: setup +0.015 ns at SS, hold -0.009 ns at SS and -0.011 ns at FF (estimate) | runs/top_route3.rst |
-| Top flat timing in sta | 0 ns | final top from route 3 (no ECO): func setup +11.3 ps, hold -13.4 ps at SS and -4.3 ps at FF at top endpoints; mbist as func; shift met at every corner (estimate) | `scripts/flat_timing.sh --level top`, runs/top_route3.rst |
+| Top setup and hold | 0 ns | route 6 without its ECO, full sign-off run: setup +0.023 ns, hold -0.032 ns at SS on 49 endpoints (bus input), -0.008 ns at FF (estimate) | `signoff run signoff/polar_top.toml --record`, runs/signoff.csv, runs/top_route6.rst, commit 28eda2c |
+| Top flat timing in sta | 0 ns | final top from route 6 (no ECO): func setup +11.3 ps, hold -43.3 ps at SS and -6.1 ps at FF; shift hold -38.4 ps at SS on the TAP's flops; mbist as func (estimate) | `scripts/flat_timing.sh --level top`, runs/top_route6.rst |
 | SLVT share | at most 28% of cells | 19.58% (final partition), 18.83% (routed top of route 3 with partitions), 11.03% of the top's own cells | `scripts/vt_mix.py` in `scripts/gatelevel.sh` on route 3's final netlists |
 | Clock-gated flops | at least 95% | 98.95% (final partition), 98.10% (routed top of route 3 with partitions); 93.00% of the top's own flops (open) | `scripts/clock_gating.py` in `scripts/gatelevel.sh` on route 3's final netlists |
 | Scan shift and BIST through the TAP, final netlists | every chain; BIST passes, fails on a faulty macro | 16 top chains (37,065 flops) and 4 partition chains shift unchanged; BIST passes and reports the faulty macro of partition 5 | `scripts/gatelevel.sh` on route 3's final netlists (top chains 17 min in Verilator) |
 | Idle power | at most 15% of full load | 7.05% (routed top of route 3 with partitions and both SPEFs, TT, standard cells, estimate); 10.3% of a busy partition alone | `scripts/power_ratios.py` in `scripts/gatelevel.sh` on route 3's final netlists |
 | Partial-load power | at most 40% of full load | 24.63% (same run, estimate) | `scripts/power_ratios.py` in `scripts/gatelevel.sh` on route 3's final netlists |
-| Static IR drop | partition share 0.6% | 0.39% (partition alone, macro power weighted by its own workload, estimate) | runs/part_route1.rst | |
+| Static IR drop | partition share 0.6%, die 1.8% | 0.39% (partition alone, macro power weighted by its own workload, estimate); top route 6, full load with the bus toggling: 6.70% on VDD, 5.35% on VSS (estimate, open) | runs/part_route1.rst, runs/top_route6.rst |
+| Top clock-pin slew | 60 ps | 88.3 ps at TT on 12 of 6,840 registers (route 6, open) | sign-off clocks check, runs/top_route6.rst |
 | Partition outline | near square at 54% | 138.24 um square, 49.4% before the clock tree | runs/part_run4.rst |
-| DRC, LVS, routing | clean | partition clean in the sign-off run; top route 3 detail-routed with no violation and LVS clean in its first full sign-off run, whose DRC found 38,122 V6 spacing markers in the grid's via arrays | runs/signoff.csv, runs/top_route3.rst |
+| DRC, LVS, routing | clean | partition clean in the sign-off run; top route 6 detail-routed to zero violations, DRC (436 of 2,176 windows) and LVS clean in its full sign-off run | runs/signoff.csv, runs/top_route6.rst, commit 28eda2c |
 | Mutants | 85% of 30, 70% of 20 | partition 26/30 and 18/20; top 26/30 and 16/20, the other survivors shown invisible at the ports | `signoff run ... --only mutants`, runs/mutants_top.rst |
 | Coverage | 90% lines and branches | 99.3% lines at both levels | `signoff run ... --only coverage` |
 
@@ -96,8 +108,9 @@ and `make flat-timing` (flat timing in sta), `make gatelevel-part` and `make gat
 netlists), and `make signoff`, which runs all of these from the sources. Stages rerun when
 the content of their inputs or recipe changes (`scripts/content_stamps.py`, stamps under
 `build/stamps/`), not when only file dates do. `make signoff` takes the top through its scripted
-ECO (`make eco-top`), which has not yet run to its end; `TOP_FINAL_SOURCE=5_route` skips it,
-as the first full sign-off run of the top did.
+ECO (`make eco-top`), whose detailed route has stopped with DRT-1231 on routes 3 and 6;
+`TOP_FINAL_SOURCE=5_route` skips it, as both full sign-off runs of the top did. Top global
+routing (`5_1_global_route.odb`) and detailed routing are separate stages.
 
 The model's tools are `python3 model/gen_cases.py` (regenerates `tests/cases/`) and
 `python3 model/schedule.py` (cycle schedule and port-cycle report).
