@@ -39,3 +39,4 @@ top_route6,polar_top,global route,-0.020,-0.051,-0.023,0,,163656,"route 5 from i
 top_route6,polar_top,detailed route,0.021,0.0,-0.030,0,0,163656,"53 iterations in 2 h 47 min at 8 threads; 892 pins over the slew limit, hold at the passing bus input"
 top_route6,polar_top,eco,,,,,,,"884 slew nets (674 buffers) and 434 hold endpoints (1,208 buffers); router stopped with DRT-1231 on an untouched flop's SE pin after 26 min; retry stopped"
 top_route6,polar_top,sign-off,0.023,0.0,-0.032,,0,163656,"full sign-off run without the ECO: drc clean (pending row removed), IR 6.70%, 892 slew pins, hold at the bus input"
+top_route7,polar_top,clock tree,0.008,0.0,-0.008,,,163257,"top RTL of commit 5750009 (97.08% of the top's flops gated); 6,649 hold buffers; 26 slew misses"

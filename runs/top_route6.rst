@@ -158,3 +158,26 @@ Layout
 ``runs/top_route6.png`` shows the routed database before fill (cells light
 blue, partitions dark blue, M6 straps orange), drawn with
 ``flow/layout_boxes.tcl`` and ``flow/layout_image.py``.
+
+Gate-level checks
+-----------------
+
+``scripts/gatelevel.sh --threads 8`` on route 6's final top netlist (no ECO)
+with its SPEF and the final partition netlist (``build/gatelevel/top_r6pre``):
+
+=====================  ==========================================================
+Step                   Outcome
+=====================  ==========================================================
+scan shift             pass: 4 partition chains, 16 top chains (414 s)
+BIST through the TAP   pass; with a faulty macro it fails as it must (partition 5,
+                       macro sum, diagnosis bit 10), 1,427 s
+power ratios           idle 7.05%, partial load 24.64% of full load (TT, standard
+                       cells, passing bus quiet, estimate)
+clock gating           partition 98.95%, top with partitions 98.10%, top's own
+                       flops 93.00% (fails, 95% needed)
+SLVT share             partition 19.58%, top with partitions 18.83%, top's own
+                       cells 11.05%
+=====================  ==========================================================
+
+The top's own clock gating is the one failure; the RTL gates of commit
+5750009 answer it and are measured on route 7 (runs/top_route7.rst).

@@ -61,11 +61,11 @@ The RTL is frozen: later changes need a reason from a report, a review or a fail
 | Partition flat timing in sta, every mode and corner | 0 ns | setup +11.3 ps, hold +9.6 ps (estimate) | `make flat-timing-part`, runs/checks_final1.rst |
 | Top setup and hold | 0 ns | route 6 without its ECO, full sign-off run: setup +0.023 ns, hold -0.032 ns at SS on 49 endpoints (bus input), -0.008 ns at FF (estimate) | `signoff run signoff/polar_top.toml --record`, runs/signoff.csv, runs/top_route6.rst, commit 28eda2c |
 | Top flat timing in sta | 0 ns | final top from route 6 (no ECO): func setup +11.3 ps, hold -43.3 ps at SS and -6.1 ps at FF; shift hold -38.4 ps at SS on the TAP's flops; mbist as func (estimate) | `scripts/flat_timing.sh --level top`, runs/top_route6.rst |
-| SLVT share | at most 28% of cells | 19.58% (final partition), 18.83% (routed top of route 3 with partitions), 11.03% of the top's own cells | `scripts/vt_mix.py` in `scripts/gatelevel.sh` on route 3's final netlists |
-| Clock-gated flops | at least 95% | 98.95% (final partition), 98.10% (routed top of route 3 with partitions); 93.00% of the top's own flops (open) | `scripts/clock_gating.py` in `scripts/gatelevel.sh` on route 3's final netlists |
-| Scan shift and BIST through the TAP, final netlists | every chain; BIST passes, fails on a faulty macro | 16 top chains (37,065 flops) and 4 partition chains shift unchanged; BIST passes and reports the faulty macro of partition 5 | `scripts/gatelevel.sh` on route 3's final netlists (top chains 17 min in Verilator) |
-| Idle power | at most 15% of full load | 7.05% (routed top of route 3 with partitions and both SPEFs, TT, standard cells, estimate); 10.3% of a busy partition alone | `scripts/power_ratios.py` in `scripts/gatelevel.sh` on route 3's final netlists |
-| Partial-load power | at most 40% of full load | 24.63% (same run, estimate) | `scripts/power_ratios.py` in `scripts/gatelevel.sh` on route 3's final netlists |
+| SLVT share | at most 28% of cells | 19.58% (final partition), 18.83% (routed top of route 6 with partitions), 11.05% of the top's own cells | `scripts/vt_mix.py` in `scripts/gatelevel.sh` on route 6's final netlists |
+| Clock-gated flops | at least 95% | 98.95% (final partition), 98.10% (routed top of route 6 with partitions); 93.00% of the top's own flops on route 6 (open), 97.08% on synthesis of the RTL of commit 5750009 | `scripts/clock_gating.py` in `scripts/gatelevel.sh` on route 6's final netlists; runs/top_route7.rst |
+| Scan shift and BIST through the TAP, final netlists | every chain; BIST passes, fails on a faulty macro | 16 top chains and 4 partition chains shift unchanged; BIST passes and reports the faulty macro of partition 5 | `scripts/gatelevel.sh` on route 6's final netlists, runs/top_route6.rst |
+| Idle power | at most 15% of full load | 7.05% (routed top of route 6 with partitions and both SPEFs, TT, standard cells, estimate) | `scripts/power_ratios.py` in `scripts/gatelevel.sh` on route 6's final netlists |
+| Partial-load power | at most 40% of full load | 24.64% (same run, estimate) | `scripts/power_ratios.py` in `scripts/gatelevel.sh` on route 6's final netlists |
 | Static IR drop | partition share 0.6%, die 1.8% | 0.39% (partition alone, macro power weighted by its own workload, estimate); top route 6, full load with the bus toggling: 6.70% on VDD, 5.35% on VSS (estimate, open) | runs/part_route1.rst, runs/top_route6.rst |
 | Top clock-pin slew | 60 ps | 88.3 ps at TT on 12 of 6,840 registers (route 6, open) | sign-off clocks check, runs/top_route6.rst |
 | Partition outline | near square at 54% | 138.24 um square, 49.4% before the clock tree | runs/part_run4.rst |
