@@ -43,7 +43,8 @@ legs, clock-pin slew on 12 registers and the scan-output budgets remain open
 Since commit 5750009 the top RTL gates the row slices' handshake, the dispatcher, the
 collector, the order FIFO and the settings registers (97.08% of the top's own flops on
 synthesis, from 93.00%), which the clock-gating check asked for. Routes 3 to 6 were made
-on the RTL before that commit; the next top run starts from synthesis.
+on the RTL before that commit; route 7, on the new RTL, has reached its clock tree
+(runs/top_route7.rst).
 
 The RTL is frozen: later changes need a reason from a report, a review or a failing test.
 
