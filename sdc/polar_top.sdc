@@ -1,8 +1,9 @@
 # polar_top: functional constraints, shared by the func and mbist modes
 #
-# The scan ports carry no budget here: the specification gives them one in
-# shift only (sdc/polar_top_shift.sdc). flow/top/flow.sdc adds core-speed
-# scan budgets for implementation.
+# The scan inputs carry no budget here, and the scan outputs only the core
+# clock with no outside delay, since neither carries data outside shift
+# (sdc/polar_top_shift.sdc). flow/top/flow.sdc adds core-speed scan budgets
+# for implementation.
 
 # clocks
 create_clock -name clk -period 1176 [get_ports clk]
@@ -37,6 +38,10 @@ set_input_delay {*}$core_outside -max 590 [get_ports {pass_in_data[*] pass_in_va
 set_input_delay {*}$core_outside -min 0 [get_ports {pass_in_data[*] pass_in_valid}]
 set_output_delay {*}$core_outside -max 590 [get_ports {pass_out_data[*] pass_out_valid}]
 set_output_delay {*}$core_outside -min 0 [get_ports {pass_out_data[*] pass_out_valid}]
+
+# scan outputs, idle outside shift
+set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # register port
 set register_outside [at_mean_arrival reg_clk]

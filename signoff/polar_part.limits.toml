@@ -30,3 +30,11 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_max_frame_cycles"
 max = 8000
+
+# Outline at RTL freeze: near square at 54% utilization of the placed
+# standard cells and macros (about 9,620 um2 after routing), on the
+# partition's 1.08 um grid with its 1.08 um margin.
+[[goal]]
+figure = "die_area_um2"
+min = 17700
+max = 18600

@@ -57,6 +57,13 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# Scan outputs carry no data in func and mbist. They are held to the
+# core clock with no outside budget, so that they stay constrained.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -71,3 +78,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_mbps"
 min = 870
+
+# Outline at RTL freeze: two rows of four partitions at their own outline,
+# channels and spine of 12 um, and the margins of the floorplan.
+[[goal]]
+figure = "die_area_um2"
+max = 202000
