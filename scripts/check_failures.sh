@@ -74,6 +74,13 @@ sed -f "$cases/scan_blocks_unenabled.sed" "$cases/scan_blocks.v" >"$work/scan_bl
 expect_failure scan_blocks_unenabled python3 scripts/scan_shift.py --top scan_blocks --simulator verilator --threads 1 \
     --work "$work/scan_blocks_unenabled" "$work/scan_blocks_unenabled.v"
 
+# formal equivalence checks on weakened RTL
+sed -f "$cases/frames_out_pending_dropped.sed" rtl/top/control_registers.sv >"$work/control_registers.sv"
+expect_failure frames_out bash tests/formal/frames_out/run.sh "$work/control_registers.sv" "$work/frames_out"
+sed -f "$cases/dispatcher_credit_gate_weakened.sed" rtl/top/frame_dispatcher.sv >"$work/frame_dispatcher.sv"
+expect_failure dispatcher_gating bash tests/formal/dispatcher_gating/run.sh "$work/frame_dispatcher.sv" \
+    "$work/dispatcher_gating"
+
 # missing inputs
 expect_failure scan_missing python3 scripts/scan_shift.py --top scan_chains --work "$work/scan_missing" "$work/none.v"
 expect_failure bist_missing python3 scripts/bist_netlist.py --top polar_part --work "$work/bist_missing" "$work/none.v"

@@ -20,10 +20,10 @@ run_step() {
 }
 
 # signoff groups that need only the sources: lock, design, bench, coverage, mutants
+# The top's mutants take most of CI's time, so the top runs alone in this
+# group and the partition with the own checks.
 function_checks() {
-    run_step signoff-part signoff run signoff/polar_part.toml -j 4 \
-        --only lock,design,bench,coverage,mutants --out build/ci/signoff_part
-    run_step signoff-top signoff run signoff/polar_top.toml -j 4 \
+    run_step signoff-top signoff run signoff/polar_top.toml -j 6 \
         --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 }
 
@@ -37,11 +37,16 @@ flow_checks() {
 
 # model, unit benches and the project's own checks
 own_checks() {
+    run_step signoff-part signoff run signoff/polar_part.toml -j 4 \
+        --only lock,design,bench,coverage,mutants --out build/ci/signoff_part
     run_step model python3 tests/model/test_model.py
     run_step unit-testlogic bash tests/unit/testlogic/run.sh
     run_step unit-part bash tests/unit/part/run.sh build/ci/unit_part
     run_step unit-top bash tests/unit/top/run.sh
     run_step unit-stamps bash tests/unit/stamps/run.sh build/ci/unit_stamps
+    run_step formal-frames-out bash tests/formal/frames_out/run.sh rtl/top/control_registers.sv build/ci/formal_frames_out
+    run_step formal-dispatcher bash tests/formal/dispatcher_gating/run.sh rtl/top/frame_dispatcher.sv \
+        build/ci/formal_dispatcher
     run_step own-checks-fail bash scripts/check_failures.sh
     run_step xprop-part bash scripts/xprop_reset.sh polar_part --work build/ci/xprop_part
     run_step xprop-top bash scripts/xprop_reset.sh polar_top --work build/ci/xprop_top

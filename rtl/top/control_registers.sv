@@ -107,9 +107,22 @@ module control_registers (
         end
     end
 
+    // The gate takes its enable from a flop because soft_tready reached it
+    // directly and failed the top's clock-gating setup check at SS by 25 ps.
+    // A read adds the pending frame, so the port sees the count unchanged.
+    logic frame_sent_pending;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            frame_sent_pending <= 1'b0;
+        end else begin
+            frame_sent_pending <= frame_sent;
+        end
+    end
+
     clock_gate u_frames_out_gate (
         .clk         (clk),
-        .enable      (frame_sent || !rst_n),
+        .enable      (frame_sent_pending || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (frames_out_clk)
     );
@@ -147,7 +160,7 @@ module control_registers (
             ADDRESS_PARTITION_ENABLE: read_value = {24'd0, partition_enable};
             ADDRESS_STATUS:           read_value = {21'd0, collector_idle, between_frames, order_full, partition_busy};
             ADDRESS_FRAMES_IN:        read_value = frames_in;
-            ADDRESS_FRAMES_OUT:       read_value = frames_out;
+            ADDRESS_FRAMES_OUT:       read_value = frames_out + {31'd0, frame_sent_pending};
             ADDRESS_ERROR:            read_value = {30'd0, error};
             default:                  read_value = 32'd0;
         endcase

@@ -464,3 +464,30 @@ task automatic test_reset();
         end
     end
 endtask
+
+// A result's last beat popped from the order FIFO in the cycle that the next
+// frame is pushed, many times over, with every result out in order
+task automatic test_push_pop();
+    start_all();
+    llr_gap_percent = 30;
+    soft_ready_percent = 60;
+    for (int frame = 0; frame < 400; frame++) begin
+        queue_frame(6 + frame % 2, 16'h7000 + 16'(frame), frame % 3);
+    end
+    wait_soft_drained(400000);
+    wait_clk(20);
+
+    $display("order FIFO pushed and popped in one cycle %0d times", order_push_pops);
+    if (order_push_pops < 8) begin
+        fail($sformatf("push and pop met in only %0d cycles", order_push_pops));
+    end
+    if (soft_frames != 400) begin
+        fail($sformatf("%0d frames came out, expected 400", soft_frames));
+    end
+    if (!dut.u_order_fifo.empty || dut.u_order_fifo.full) begin
+        fail("order FIFO not empty after the last result");
+    end
+    register_expect(10'h004, 32'd400, "FRAMES_IN");
+    register_expect(10'h005, 32'd400, "FRAMES_OUT");
+    register_expect(10'h003, 32'h600, "STATUS when idle");
+endtask

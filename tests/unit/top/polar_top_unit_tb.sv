@@ -254,6 +254,27 @@ module polar_top_unit_tb;
         end
     end
 
+    // Order FIFO occupancy, checked in every cycle against its pushes and pops
+    int   order_count_expected = 0;
+    int   order_push_pops = 0;
+    logic order_count_known = 1'b0;
+
+    always @(negedge clk) begin
+        if (order_count_known && dut.u_order_fifo.count !== 6'(order_count_expected)) begin
+            fail($sformatf("order FIFO holds %0d entries, expected %0d", dut.u_order_fifo.count, order_count_expected));
+            order_count_expected = int'(dut.u_order_fifo.count);
+        end
+        if (dut.u_order_fifo.push && dut.u_order_fifo.pop) begin
+            order_push_pops++;
+        end
+        if (!dut.core_rst_n) begin
+            order_count_known = 1'b1;
+            order_count_expected = 0;
+        end else begin
+            order_count_expected += int'(dut.u_order_fifo.push) - int'(dut.u_order_fifo.pop);
+        end
+    end
+
     // Register port
     task automatic register_access(input logic write, input logic [9:0] address, input logic [31:0] data,
                                    output logic [31:0] read_value);
@@ -374,6 +395,7 @@ module polar_top_unit_tb;
             "registers":  test_registers();
             "tap":        test_tap();
             "reset":      test_reset();
+            "push_pop":   test_push_pop();
             default:      fail({"unknown test ", test_name});
         endcase
         if (errors == 0) begin

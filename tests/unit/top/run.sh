@@ -32,6 +32,7 @@ tests=(
     "registers"
     "tap"
     "reset +stub_stall=30"
+    "push_pop +stub_decode=30"
 )
 
 passed=0
