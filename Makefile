@@ -11,7 +11,7 @@ SHELL := /bin/bash
 
 # Stages rerun when the content of their inputs or recipe changes, not when
 # only dates do, because build/ outlives the checkout.
-STAMPS = $(PYTHON_EXE) scripts/content_stamps.py --literal NUM_CORES --literal STAMPS
+STAMPS = $(PYTHON_EXE) scripts/content_stamps.py --literal NUM_CORES --literal ROUTE_CORES --literal STAMPS
 STAMPS_RESTORE := $(shell $(STAMPS) restore)
 ifneq ($(.SHELLSTATUS),0)
 $(error content stamps restore failed)
@@ -28,6 +28,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) -C $(FLOW_HOME) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 STAGE = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) openroad -threads $(NUM_CORES) -no_init -exit
+ROUTE_CORES ?= 12
+ROUTE_STAGE = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) openroad -threads $(ROUTE_CORES) -no_init -exit
 
 .PHONY: synth-part floorplan-part place-part global-place-part part-views \
 	synth-top floorplan-top place-top \
@@ -216,12 +218,20 @@ $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb flow/top/global_route.tcl flow/top
 	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(STAGE) flow/top/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_global_route.log
 	$(STAMPS) record $@
 
+# Detailed routing runs alone, on more threads: route 7's router held
+# about 17 GB at 8 threads.
 $(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb flow/top/route.tcl flow/top/exceptions.tcl
-	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(STAGE) flow/top/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(ROUTE_STAGE) flow/top/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 	$(STAMPS) record $@
 
-$(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/top/eco.tcl flow/top/exceptions.tcl
-	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(STAGE) flow/top/eco.tcl 2>&1 | tee $(TOP)/logs/5_eco.log
+# The ECO's repair and guides, then its detailed route, which restarts
+# from them
+$(TOP)/5_2_eco_repair.odb: $(TOP)/5_route.odb flow/top/eco.tcl flow/top/exceptions.tcl
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(STAGE) flow/top/eco.tcl 2>&1 | tee $(TOP)/logs/5_2_eco_repair.log
+	$(STAMPS) record $@
+
+$(TOP)/5_eco.odb: $(TOP)/5_2_eco_repair.odb flow/top/eco_route.tcl flow/top/exceptions.tcl
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(ROUTE_STAGE) flow/top/eco_route.tcl 2>&1 | tee $(TOP)/logs/5_eco.log
 	$(STAMPS) record $@
 
 $(TOP)/6_final.odb: $(TOP)/$(TOP_FINAL_SOURCE).odb flow/top/finish.tcl
@@ -240,6 +250,45 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds
 SIGNOFF_TOP_OUT ?= build/signoff/polar_top
 signoff-top: $(TOP)/6_final.gds
 	signoff run signoff/polar_top.toml -j $(NUM_CORES) --out $(SIGNOFF_TOP_OUT)
+
+# hand-off views of both levels, read back by scripts/check_handoff.py
+HANDOFF ?= build/handoff
+HANDOFF_MODES := func shift mbist
+.PHONY: handoff
+handoff: $(HANDOFF)/polar_part/polar_part.lef $(HANDOFF)/polar_top/polar_top.lef
+	$(PYTHON_EXE) scripts/check_handoff.py --work $(HANDOFF)/check $(HANDOFF)/polar_part $(HANDOFF)/polar_top
+
+# The partition's views stage gives its netlist, Liberty and SPEF, and each
+# mode's SDC is written here against its final layout.
+$(HANDOFF)/polar_part/polar_part.lef: $(PART)/6_final.odb $(PART)/6_final.gds $(PART)/views/polar_part.lef \
+		flow/handoff.tcl sdc/polar_part.sdc $(foreach mode,$(HANDOFF_MODES),sdc/polar_part_$(mode).sdc)
+	rm -rf $(@D)
+	mkdir -p $(@D)/logs
+	cp $(PART)/6_final.gds $(@D)/polar_part.gds
+	cp $(PART)/views/polar_part.v $(PART)/views/polar_part_*.lib $(PART)/views/polar_part_*.spef $(@D)/
+	for mode in $(HANDOFF_MODES); do \
+		FLOW_BUILD=$(PART) FLOW_CORNER="slow typical fast" HANDOFF_DESIGN=polar_part HANDOFF_MODE=$$mode \
+			HANDOFF_DIR=$(@D) $(STAGE) flow/handoff.tcl 2>&1 | tee $(@D)/logs/sdc_$$mode.log || exit 1; \
+	done
+	cp $(PART)/views/polar_part.lef $@
+	$(STAMPS) record $@
+
+# The top's SPEF is its final stage's extraction, the same at every corner.
+$(HANDOFF)/polar_top/polar_top.lef: $(TOP)/6_final.odb $(TOP)/6_final.gds $(PART_VIEWS)/polar_part.lef \
+		flow/top/handoff.tcl flow/handoff.tcl sdc/polar_top.sdc $(foreach mode,$(HANDOFF_MODES),sdc/polar_top_$(mode).sdc)
+	rm -rf $(@D)
+	mkdir -p $(@D)/logs
+	cp $(TOP)/6_final.gds $(@D)/polar_top.gds
+	for corner in slow typical fast; do cp $(TOP)/6_final_typical.spef $(@D)/polar_top_$$corner.spef; done
+	for mode in $(HANDOFF_MODES); do \
+		FLOW_BUILD=$(TOP) FLOW_CORNER="slow typical fast" PART_VIEWS=$(PART_VIEWS) HANDOFF_DESIGN=polar_top \
+			HANDOFF_MODE=$$mode HANDOFF_DIR=$(@D) $(STAGE) flow/handoff.tcl 2>&1 | tee $(@D)/logs/sdc_$$mode.log || exit 1; \
+	done
+	for corner in fast typical slow; do \
+		FLOW_BUILD=$(TOP) FLOW_CORNER=$$corner PART_VIEWS=$(PART_VIEWS) HANDOFF_DIR=$(@D) \
+			$(STAGE) flow/top/handoff.tcl 2>&1 | tee $(@D)/logs/views_$$corner.log || exit 1; \
+	done
+	$(STAMPS) record $@
 
 # Flat timing across the hierarchy in sta, every mode and corner
 .PHONY: flat-timing-part flat-timing

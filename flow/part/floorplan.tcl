@@ -12,10 +12,12 @@ read_constraints $project_root/sdc/polar_part.sdc
 
 # Area after scan, tree and repair
 # Each flop grows by the area of its scan twin. The tree, port buffers
-# and timing repair add about a tenth on top, which the placed runs
-# confirm (runs/ records the figure).
+# and timing repair then add under one percent: run part_signoff2 routed
+# 6,033.8 um2 of standard cells from 5,705.8 um2 synthesised and 276.3
+# um2 of scan, a growth of 1.009 (doc/specification.rst, Partition
+# outline). The core is sized to 54% of that area with the macros.
 set utilisation 0.54
-set growth 1.10
+set growth 1.01
 set cell_area 0.0
 set scan_area 0.0
 set macro_area 0.0

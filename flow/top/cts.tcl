@@ -176,61 +176,62 @@ proc trunk_chain {net x0 y0 points} {
 }
 
 # Trunk
+# The root feeds two trunks. The partitions' gates hang on one of their
+# own, since a partition's registers see its clock its own latency after
+# the pin, so the pin must be reached that much before the top's
+# registers. The top's taps hang on the other, behind clock_top_root,
+# where the delay that every tap needs is later put once for all. The
+# west taps share one hub beside the port, so that the delay put in front
+# of it is common to all of them and to no margin tap.
 set root [trunk_buffer $clock_net [expr {$port_x + 2.0}] $port_y clock_root]
+set top_root [trunk_buffer $root [expr {$port_x + 4.0}] $port_y clock_top_root]
 set trunk_x [expr {$west_x - 4.0}]
+set partition_trunk_x [expr {$west_x - 7.0}]
+set west_hub [trunk_buffer $top_root $trunk_x [expr {$port_y + 2.0}] clock_trunk_west]
 set feeds {}
+foreach tap $taps {
+    if {[string match W* [lindex $tap 0]]} {
+        dict set feeds tap:[lindex $tap 0] $west_hub
+    }
+}
 foreach side {south north} {
     set margin_y [expr {$side eq "south" ? $south_y : $north_y}]
-    set stops {}
+    set along {}
     foreach tap $taps {
         lassign $tap name x y tap_side
-        if {$tap_side ne $side || ![dict exists $sinks $name]} {
+        if {$tap_side ne $side || ![dict exists $sinks $name] || [string match W* $name]} {
             continue
         }
-        if {[string match W* $name]} {
-            lappend stops [list $trunk_x $y tap:$name]
-        } else {
-            lappend stops [list $x $margin_y tap:$name]
-        }
+        lappend along [list $x $margin_y tap:$name]
     }
+    set partition_stops {}
     foreach entry $partitions {
         lassign $entry inst gate x gate_side
         if {$gate_side eq $side} {
-            lappend stops [list $x $margin_y gate:[$inst getName]]
+            lappend partition_stops [list $x $margin_y gate:[$inst getName]]
         }
     }
-    # west margin first, from the port outwards, then along the margin
-    set west {}
-    set along {}
-    foreach stop $stops {
-        if {[lindex $stop 0] == $trunk_x} {
-            lappend west $stop
-        } else {
-            lappend along $stop
+
+    # margin taps, and the partitions' gates on their own trunk
+    # A tap within 8 um of the previous point shares it, since each point
+    # is a stage of the trunk.
+    foreach {source x0 column stops} [list $top_root [expr {$port_x + 4.0}] $trunk_x $along \
+        $root [expr {$port_x + 2.0}] $partition_trunk_x $partition_stops] {
+        set points [list [list $column $port_y] [list $column $margin_y]]
+        set order [list {} {}]
+        foreach stop [lsort -real -index 0 $stops] {
+            lassign $stop x y what
+            if {[llength $order] > 2 && abs($x - [lindex $points end 0]) < 8.0} {
+                lset order end [concat [lindex $order end] [list $what]]
+                continue
+            }
+            lappend points [list $x $y]
+            lappend order [list $what]
         }
-    }
-    set points [list [list $trunk_x $port_y]]
-    set order [list {}]
-    foreach stop [lsort -real -index 1 [expr {$side eq "south" ? "-decreasing" : "-increasing"}] $west] {
-        lappend points [lrange $stop 0 1]
-        lappend order [list [lindex $stop 2]]
-    }
-    lappend points [list $trunk_x $margin_y]
-    lappend order {}
-    # A tap and a gate within 8 um of each other share one point, since
-    # each point is a stage of the trunk.
-    foreach stop [lsort -real -index 0 $along] {
-        lassign $stop x y what
-        if {[llength $order] > 2 && abs($x - [lindex $points end 0]) < 8.0} {
-            lset order end [concat [lindex $order end] [list $what]]
-            continue
-        }
-        lappend points [list $x $y]
-        lappend order [list $what]
-    }
-    foreach net [trunk_chain $root [expr {$port_x + 2.0}] $port_y $points] whats $order {
-        foreach what $whats {
-            dict set feeds $what $net
+        foreach net [trunk_chain $source $x0 $port_y $points] whats $order {
+            foreach what $whats {
+                dict set feeds $what $net
+            }
         }
     }
 }
@@ -541,6 +542,94 @@ foreach branch $branches mean $means {
     puts [format "branch as built %-10s %-40s %7.1f ps" $tap [expr {$kind eq "tree" || $tap eq "partition" ? $kind : [file dirname [lindex $pins 0]]}] [expr {$mean * 1e12}]]
 }
 puts "clock target [ps $target] ps (slow), from the latest branch"
+# Trunk delay
+# Each trunk point takes the delay that every tap below it still lacks,
+# as far up the trunk as it goes, so that neighbouring taps share it.
+# Delay in a branch of its own is not common to the branch's neighbours,
+# and the 5% derate counts it against hold between them: route 7, whose
+# taps each took up to 580 ps of their own, needed 6,295 hold buffers on
+# scan paths at the tree.
+proc tap_lacks {means} {
+    global branches target
+    set lacks {}
+    foreach branch $branches mean $means {
+        set name [lindex $branch 0]
+        if {$name eq "partition"} {
+            continue
+        }
+        set lack [expr {$target - $mean}]
+        if {![dict exists $lacks $name] || $lack < [dict get $lacks $name]} {
+            dict set lacks $name $lack
+        }
+    }
+    return $lacks
+}
+# Least lack of the taps below a trunk buffer, in a dict by buffer name
+proc trunk_lacks {inst lacks result_name} {
+    upvar $result_name result
+    set least ""
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set child [$load getInst]
+        set name [$child getName]
+        if {[regexp {^clock_tap_(.+)$} $name -> tap]} {
+            set lack [dict get $lacks $tap]
+        } elseif {[regexp {^(clock_trunk|clock_pad)} $name]} {
+            set lack [trunk_lacks $child $lacks result]
+        } else {
+            continue
+        }
+        if {$lack ne "" && ($least eq "" || $lack < $least)} {
+            set least $lack
+        }
+    }
+    dict set result [$inst getName] $least
+    return $least
+}
+set trunk_stage_delay 20e-12
+set top_root_inst [$block findInst clock_top_root]
+for {set round 0} {$round < 4} {incr round} {
+    set lacks [tap_lacks $means]
+    set below {}
+    trunk_lacks $top_root_inst $lacks below
+    set inserts {}
+    dict for {name least} $below {
+        if {$least eq "" || ![regexp {^clock_(trunk|top_root)} $name]} {
+            continue
+        }
+        # the nearest trunk buffer above, past any delay already put in
+        set driver [[$block findInst $name] findITerm A]
+        while {1} {
+            set driver [[$driver getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match clock_pad* [[$driver getInst] getName]]} {
+                break
+            }
+            set driver [[$driver getInst] findITerm A]
+        }
+        set above 0.0
+        if {$driver ne "NULL" && [dict exists $below [[$driver getInst] getName]]} {
+            set above [dict get $below [[$driver getInst] getName]]
+        }
+        set count [expr {int(floor(($least - $above) / $trunk_stage_delay))}]
+        if {$count > 0} {
+            lappend inserts [list $name $count]
+        }
+    }
+    foreach insert $inserts {
+        lassign $insert name count
+        lassign [location_of $name/A] x y
+        pad [list $name/A] $count $x $y
+    }
+    puts "trunk delay round $round: [llength $inserts] trunk points padded with [tcl::mathop::+ 0 {*}[lmap insert $inserts {lindex $insert 1}]] buffers"
+    if {![llength $inserts]} {
+        break
+    }
+    estimate_parasitics -placement
+    set means [branch_means]
+}
+
 # Tap delay first, in rounds, so that every branch of a tap shares as
 # much of its delay as it can: delay in a branch of its own is not common
 # to the branch's neighbours, and the 5% derate then counts it against

@@ -12,7 +12,11 @@ set_cell_limits
 # A spine leg of 75 um driven by an INVx2 behind a stage flop comes to
 # 220 to 290 ps of slew on extracted parasitics, whose slew on the bus is
 # 1.6 to 2.1 times the estimate here, against the 320 ps limit. Drivers of
-# the spine's nets over 50 um long take at least the x4 size.
+# the spine's nets over 50 um long take at least the x4 size. Scan flops
+# are on the resizer's don't-use list, so stage 2's SDFHx1 flops drove
+# their 80 to 90 um legs themselves on route 7, and 421 of its 512 slew
+# misses were theirs (340 to 396 ps extracted, 240 to 300 ps here). They
+# take the x4 size too.
 proc size_spine_drivers {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -33,13 +37,13 @@ proc size_spine_drivers {} {
                 continue
             }
             set inst [$term getInst]
-            if {![regexp {^(BUF|INV)x([0-9]+)f?(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> kind size suffix]} {
+            if {![regexp {^(BUF|INV|SDFH)x([0-9]+)f?(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> kind size suffix]} {
                 continue
             }
             if {$size >= 4} {
                 continue
             }
-            set strong [$db findMaster [expr {$kind eq "BUF" ? "BUFx4f" : "INVx4"}]$suffix]
+            set strong [$db findMaster [dict get {BUF BUFx4f INV INVx4 SDFH SDFHx4} $kind]$suffix]
             if {$strong ne "NULL"} {
                 $inst swapMaster $strong
                 incr resized
@@ -64,7 +68,7 @@ proc delay_ijtag_reset {} {
     for {set stage 0} {$stage < 4} {incr stage} {
         set net [[$flop findITerm QN] getNet]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
-            -buffer_name ijtag_reset_delay -net_name ijtag_reset_delay \
+            -buffer_name ijtag_reset_delay -net_name ijtag_reset_delay_net \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
 }
@@ -97,7 +101,7 @@ proc add_landing_buffers {margin} {
                 continue
             }
             lassign [$inst getLocation] x y
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name landing -net_name landing \
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name landing -net_name landing_net \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
             incr added
         }
@@ -107,7 +111,9 @@ proc add_landing_buffers {margin} {
 
 # Netlist edits ahead of routing
 # Made before any parasitics are estimated, since the estimator does not
-# follow a master swapped under it.
+# follow a master swapped under it. New nets are named apart from their
+# buffers: on route 7 a cell and a net shared a name, and the SPEF reader
+# left 1,001 nets without parasitics.
 size_spine_drivers
 delay_ijtag_reset
 detailed_placement -max_displacement {200 100}
@@ -129,10 +135,11 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 # Repeaters on the long nets of the spine, on placement parasitics before
 # global routing, added 5,176 buffers; global routing then needed 26
 # rounds to clear overflow, took detours, and setup stood at -1.7 ns after
-# repair (runs/top_route3.rst). The slew limit is therefore repaired here
-# without a margin, once before and once after hold repair (for the hold
-# buffers' own nets and the cells that legalisation moved); the gap between
-# this estimate and extraction is left to the ECO on extracted parasitics.
+# repair (runs/top_route3.rst). The slew limit is therefore repaired here,
+# once before and once after hold repair (for the hold buffers' own nets
+# and the cells that legalisation moved), with a margin of 20%: route 7's
+# row-slice and scan-enable nets slewed 1.23 to 1.29 times this estimate
+# once extracted, and a 20% margin here would have caught all 89 of them.
 # Hold takes a margin of 15 ps. With 10 ps, the extracted hold missed by up
 # to 18 ps on 10 to 20 endpoints, left to the ECO; a margin of 30 ps found
 # 9,759 endpoints to buffer here, against 1,479 at 10 ps.
@@ -149,7 +156,7 @@ read_constraints $project_root/flow/top/flow.sdc
 relax_test_pins
 set_propagated_clock [all_clocks]
 source $project_root/flow/top/exceptions.tcl
-repair_design
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {200 100}
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
@@ -164,7 +171,7 @@ global_route -end_incremental -congestion_report_file $report_dir/route_congesti
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
-repair_design
+repair_design -slew_margin 20
 detailed_placement -max_displacement {200 100}
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
 global_connect
