@@ -308,6 +308,15 @@ gatelevel-part: $(PART)/6_final.odb
 gatelevel: $(PART)/6_final.odb $(TOP)/6_final.odb
 	bash scripts/gatelevel.sh --top-spef $(TOP)/6_final_typical.spef $(PART)/6_final.v $(TOP)/6_final.v
 
+# Idle, partial-load and full-load power of the final top with its
+# partitions, and the macros' power at the estimates weighted by their
+# enable duty; reuses the gate-level activity of make gatelevel
+.PHONY: power-reports
+power-reports: $(PART)/6_final.odb $(TOP)/6_final.odb
+	$(PYTHON_EXE) scripts/power_reports.py --work build/power_reports --activity build/gatelevel/power \
+		--bench-work build/gatelevel/top_bench --top-spef $(TOP)/6_final_typical.spef \
+		--part-spef $(PART)/views/polar_part_typical.spef $(TOP)/6_final.v $(PART)/6_final.v
+
 # Every level from the sources to GDS, sign-off of each, then the own
 # checks on the final netlists
 .PHONY: signoff

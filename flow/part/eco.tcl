@@ -22,6 +22,15 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+
+# New and resized cells keep a site clear on each side, so that they do
+# not take the only access point of a neighbour's pin.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        dpl::set_padding_inst $inst 1 1
+    }
+}
 detailed_placement
 check_placement -verbose
 
@@ -48,7 +57,35 @@ dict for {name net} $touched {
 }
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# Detailed route
+# At the 54% outline the router stopped in its third pass with DRT-1231 on
+# the scan-enable pin of an untouched flop. The nets on that pin's cell
+# then lose their wires too, and the router runs again.
+for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$round == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+        error "detailed routing failed in round $round: $message"
+    }
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+        error "detailed routing failed in round $round on $pin, a pin of no instance"
+    }
+    global_route -start_incremental
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    puts "round $round: $pin had no access point; the nets of [$inst getName] are routed again"
+}
 check_antennas -report_file $report_dir/eco_antennas.txt
 global_connect
 
