@@ -28,7 +28,7 @@
       "+test=passbus",
       "+test=regport",
       "+test=tap_bist",
-      "+test=tap_bist_fault +sram_fault=u_part5.g_channel_buffer[1] +bist_diagnosis=200",
+      "+test=tap_bist_fault +sram_fault=u_part3.g_path_memory[5],u_part3.u_sum_memory +fault_partition=3 +bist_diagnosis=420",
       "+test=resets",
       "+test=reset_release",
       "+test=bist_reset"

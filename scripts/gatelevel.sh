@@ -3,7 +3,7 @@
 set -uo pipefail
 
 usage() {
-    echo "usage: $0 [--work DIR] [--steps scan,bist,power,gating] [--top-spef FILE] [--part-spef FILE] [--threads N] PART_NETLIST [TOP_NETLIST]" >&2
+    echo "usage: $0 [--work DIR] [--steps scan,bist,power,gating] [--bist-cases 0,...,7,all] [--top-spef FILE] [--part-spef FILE] [--threads N] PART_NETLIST [TOP_NETLIST]" >&2
     exit 2
 }
 
@@ -12,8 +12,10 @@ steps=scan,bist,power,gating
 top_spef=
 part_spef=
 threads=3
+bist_cases=0,1,2,3,4,5,6,7,all
 while [ $# -gt 0 ]; do
     case "$1" in
+        --bist-cases) bist_cases=$2; shift 2 ;;
         --work) work=$2; shift 2 ;;
         --steps) steps=$2; shift 2 ;;
         --top-spef) top_spef=$2; shift 2 ;;
@@ -87,11 +89,17 @@ if wanted bist; then
         --work "$work/part_bench" "$part"
     step_fails bist-part-fault "reports macro path2 faulty" python3 scripts/bist_netlist.py --top polar_part \
         --threads "$threads" --work "$work/part_bench" --fault path2 "$part"
+
+    # each partition alone behind its own SIB, then all eight together
     if [ -n "$top" ]; then
-        step bist-top python3 scripts/bist_netlist.py --top polar_top --threads "$threads" \
-            --work "$work/top_bench" "$top" "$part"
-        step_fails bist-top-fault "partition 5 reports macro sum faulty" python3 scripts/bist_netlist.py \
-            --top polar_top --threads "$threads" --work "$work/top_bench" --fault sum "$top" "$part"
+        for case in ${bist_cases//,/ }; do
+            step "bist-top-$case" python3 scripts/bist_netlist.py --top polar_top --threads "$threads" \
+                --work "$work/top_bench" --case "$case" "$top" "$part"
+            grep -h "^BIST PASS" "$work/logs/bist-top-$case.log" | sed "s/^/    /"
+        done
+        step_fails bist-top-fault "partition 3 reports macro sum faulty" python3 scripts/bist_netlist.py \
+            --top polar_top --threads "$threads" --work "$work/top_bench" --case all --fault sum \
+            --fault-partition 3 "$top" "$part"
     fi
 fi
 

@@ -19,6 +19,9 @@ module polar_top_tb;
     localparam int BIST_PARTITION = 5;
     // In the lower row, so both row chains see a partition under test
     localparam int WAIT_PARTITION = 3;
+    // One partition of each row, at the two ends of the IJTAG chain
+    localparam int LOWER_PARTITION = 0;
+    localparam int UPPER_PARTITION = 7;
     localparam logic [7:0] SIGNATURE = 8'b1000_1011;
 
     localparam logic [9:0] ADDRESS_ID = 10'h000;
@@ -584,7 +587,7 @@ module polar_top_tb;
         #1.0;
         tms = 1'b0;
         @(posedge tck);
-        for (int index = 0; index < PARTITIONS; index++) segment_length[index] = 1;
+        forget_network();
     endtask
 
     // TAP host: TMS and TDI change on the falling edge, TDO is read before
@@ -608,35 +611,78 @@ module polar_top_tb;
 
         repeat (5) tap_step(1'b1, 1'b0, ignored);
         tap_step(1'b0, 1'b0, ignored);
+        forget_network();
     endtask
 
+    // Path measurement
+    // A scan with measure_next set leads its data with MEASURE_ZEROS zeros,
+    // a one and MEASURE_SLACK zeros instead of the signature. The number of
+    // Shift-DR cycles that the one takes from tdi to tdo is the path length,
+    // and the data still ends in the path if that length is as expected.
+    // No register in the path captures 32 zeros in a row, so the first one
+    // after 32 zeros at tdo is the marker.
+    localparam int MEASURE_ZEROS = 32;
+    localparam int MEASURE_SLACK = 32;
+
+    bit measure_next;
+    int measured_length;
+
+    initial begin
+        measure_next = 1'b0;
+        measured_length = 0;
+    end
+
     // From Run-Test/Idle through Shift, length bits behind eight signature
-    // bits, and back to Run-Test/Idle. Bit p of the vectors is the cell p
-    // places after tdi.
+    // bits (or the measuring lead), and back to Run-Test/Idle. Bit p of the
+    // vectors is the cell p places after tdi.
     task automatic tap_shift(input bit instruction, input int length, input logic [255:0] write_bits,
                              output logic [255:0] read_bits);
         logic ignored;
         logic value;
         logic [7:0] returned;
+        logic shifted;
+        bit measuring;
+        int lead_length;
+        int zeros;
         string register_name;
 
         register_name = instruction ? "instruction" : "data";
+        measuring = measure_next && !instruction;
+        measure_next = 1'b0;
+        lead_length = measuring ? MEASURE_ZEROS + 1 + MEASURE_SLACK : 8;
+        measured_length = -1;
+        zeros = 0;
         read_bits = '0;
         tap_step(1'b1, 1'b0, ignored);
         if (instruction) tap_step(1'b1, 1'b0, ignored);
         tap_step(1'b0, 1'b0, ignored);
         tap_step(1'b0, 1'b0, ignored);
-        for (int step = 0; step < length + 8; step++) begin
-            tap_step(step == length + 7, step < 8 ? SIGNATURE[step] : write_bits[length - 1 - (step - 8)], value);
+        for (int step = 0; step < length + lead_length; step++) begin
+            if (step >= lead_length) begin
+                shifted = write_bits[length - 1 - (step - lead_length)];
+            end else if (measuring) begin
+                shifted = step == MEASURE_ZEROS;
+            end else begin
+                shifted = SIGNATURE[step];
+            end
+            tap_step(step == length + lead_length - 1, shifted, value);
             if (step < length) begin
                 read_bits[length - 1 - step] = value;
-            end else begin
+            end else if (step < length + 8) begin
                 returned[step - length] = value;
+            end
+            if (measuring && measured_length < 0) begin
+                if (value === 1'b1 && zeros >= MEASURE_ZEROS) measured_length = step - MEASURE_ZEROS;
+                zeros = value === 1'b0 ? zeros + 1 : 0;
             end
         end
         tap_step(1'b1, 1'b0, ignored);
         tap_step(1'b0, 1'b0, ignored);
-        if (returned !== SIGNATURE) begin
+        if (measuring && measured_length < 0) begin
+            fail($sformatf("IJTAG path longer than %0d TCK cycles, expected %0d", length + MEASURE_SLACK, length));
+        end else if (measuring && measured_length != length) begin
+            fail($sformatf("IJTAG path is %0d TCK cycles, expected %0d", measured_length, length));
+        end else if (!measuring && returned !== SIGNATURE) begin
             fail($sformatf("%s register is not %0d bits long", register_name, length));
         end
     endtask
@@ -671,8 +717,19 @@ module polar_top_tb;
 
     // IJTAG network: a segment per partition from tdi to tdo. A closed
     // segment is its SIB alone. An open one adds the BIST register, the
-    // nested SIB and, if that is open, the diagnosis register.
+    // nested SIB and, if that is open, the diagnosis register. The bench
+    // keeps each partition's SIB, nested SIB and run bit as last written.
     int segment_length [0:PARTITIONS-1];
+    logic [PARTITIONS-1:0] segment_nested;
+    logic [PARTITIONS-1:0] segment_run;
+    logic [7:0] captured_status [0:PARTITIONS-1];
+    logic [11:0] captured_diagnosis [0:PARTITIONS-1];
+
+    task automatic forget_network();
+        for (int index = 0; index < PARTITIONS; index++) segment_length[index] = 1;
+        segment_nested = '0;
+        segment_run = '0;
+    endtask
 
     function automatic int network_length();
         int total = 0;
@@ -688,110 +745,252 @@ module polar_top_tb;
         return total;
     endfunction
 
-    task automatic ijtag_scan(input int partition, input bit sib, input bit run, input bit nested,
-                              output logic [7:0] status, output logic [11:0] diagnosis);
+    function automatic logic [PARTITIONS-1:0] open_segments();
+        logic [PARTITIONS-1:0] open;
+
+        for (int index = 0; index < PARTITIONS; index++) open[index] = segment_length[index] > 1;
+        return open;
+    endfunction
+
+    // One scan of the whole network. Bit p of open, run and nested goes to
+    // partition p's SIB, and to its run bit and nested SIB where they are in
+    // the path. Every segment's captured cells are checked, and the status
+    // and diagnosis of the open ones are kept.
+    task automatic network_scan(input logic [PARTITIONS-1:0] open, input logic [PARTITIONS-1:0] run,
+                                input logic [PARTITIONS-1:0] nested);
         logic [255:0] write_bits;
         logic [255:0] read_bits;
         int offset;
 
-        offset = segment_offset(partition);
         write_bits = '0;
-        write_bits[offset] = sib;
-        if (segment_length[partition] > 1) begin
-            write_bits[offset + 8] = run;
-            write_bits[offset + 9] = nested;
+        for (int index = 0; index < PARTITIONS; index++) begin
+            offset = segment_offset(index);
+            write_bits[offset] = open[index];
+            if (segment_length[index] > 1) begin
+                write_bits[offset + 8] = run[index];
+                write_bits[offset + 9] = nested[index];
+            end
         end
         tap_shift(1'b0, network_length(), write_bits, read_bits);
 
-        status = 'x;
-        diagnosis = 'x;
         for (int index = 0; index < PARTITIONS; index++) begin
-            if (read_bits[segment_offset(index)] !== (segment_length[index] > 1)) begin
-                fail($sformatf("SIB of partition %0d captures %b", index, read_bits[segment_offset(index)]));
+            offset = segment_offset(index);
+            captured_status[index] = 'x;
+            captured_diagnosis[index] = 'x;
+            if (read_bits[offset] !== (segment_length[index] > 1)) begin
+                fail($sformatf("SIB of partition %0d captures %b", index, read_bits[offset]));
             end
-        end
-        if (segment_length[partition] > 1) begin
-            for (int bit_index = 0; bit_index < 8; bit_index++) begin
-                status[bit_index] = read_bits[offset + 8 - bit_index];
+            if (segment_length[index] > 1) begin
+                for (int bit_index = 0; bit_index < 8; bit_index++) begin
+                    captured_status[index][bit_index] = read_bits[offset + 8 - bit_index];
+                end
+                if (captured_status[index][7:4] !== 4'b0101) begin
+                    fail($sformatf("BIST register of partition %0d reads %b", index, captured_status[index]));
+                end
+                if (read_bits[offset + 9] !== (segment_length[index] > 10)) begin
+                    fail($sformatf("nested SIB of partition %0d captures %b", index, read_bits[offset + 9]));
+                end
             end
-            if (status[7:4] !== 4'b0101) fail($sformatf("BIST register of partition %0d reads %b", partition, status));
-            if (read_bits[offset + 9] !== (segment_length[partition] > 10)) fail("nested SIB captures a wrong value");
-        end
-        if (segment_length[partition] > 10) begin
-            for (int bit_index = 0; bit_index < 12; bit_index++) begin
-                diagnosis[bit_index] = read_bits[offset + 21 - bit_index];
+            if (segment_length[index] > 10) begin
+                for (int bit_index = 0; bit_index < 12; bit_index++) begin
+                    captured_diagnosis[index][bit_index] = read_bits[offset + 21 - bit_index];
+                end
             end
         end
 
-        segment_length[partition] = !sib ? 1 : segment_length[partition] > 1 && nested ? 22 : 10;
+        for (int index = 0; index < PARTITIONS; index++) begin
+            if (segment_length[index] > 1) begin
+                segment_run[index] = run[index];
+                segment_nested[index] = nested[index];
+            end
+            segment_length[index] = !open[index] ? 1 : segment_nested[index] ? 22 : 10;
+        end
     endtask
 
-    task automatic run_bist_on(input int partition, output logic [7:0] status);
-        logic [11:0] diagnosis;
-        bit busy_seen;
+    // One partition's cells written, the rest of the network kept as it is
+    task automatic ijtag_scan(input int partition, input bit sib, input bit run, input bit nested,
+                              output logic [7:0] status, output logic [11:0] diagnosis);
+        logic [PARTITIONS-1:0] open;
+        logic [PARTITIONS-1:0] run_bits;
+        logic [PARTITIONS-1:0] nested_bits;
 
-        ijtag_scan(partition, 1'b1, 1'b0, 1'b0, status, diagnosis);
-        ijtag_scan(partition, 1'b1, 1'b1, 1'b0, status, diagnosis);
-        if (status[0] !== 1'b0) fail("BIST run bit set before it was written");
-        busy_seen = 1'b0;
-        do begin
-            ijtag_scan(partition, 1'b1, 1'b1, 1'b0, status, diagnosis);
-            busy_seen |= status[1];
-        end while (!(busy_seen && status[2] === 1'b1));
+        open = open_segments();
+        run_bits = segment_run;
+        nested_bits = segment_nested;
+        open[partition] = sib;
+        run_bits[partition] = run;
+        nested_bits[partition] = nested;
+        network_scan(open, run_bits, nested_bits);
+        status = captured_status[partition];
+        diagnosis = captured_diagnosis[partition];
+    endtask
+
+    function automatic string describe_network();
+        logic [PARTITIONS-1:0] open;
+        string names;
+
+        open = open_segments();
+        if (open == '0) return "every SIB closed";
+        if (open == '1) begin
+            names = "every SIB";
+        end else begin
+            names = "";
+            for (int index = 0; index < PARTITIONS; index++) begin
+                if (open[index]) begin
+                    if (names.len() > 0) names = {names, ","};
+                    names = {names, $sformatf("%0d", index)};
+                end
+            end
+            names = {"the SIB of partition ", names};
+        end
+        if (open == '1 && segment_nested == '1) return "every SIB and every nested SIB open";
+        if ((segment_nested & open) != '0) names = {names, " and its nested SIB"};
+        return {names, " open"};
+    endfunction
+
+    // Measures the path with the network left as it is
+    task automatic measure_network();
+        string setting;
+
+        setting = describe_network();
+        measure_next = 1'b1;
+        network_scan(open_segments(), segment_run, segment_nested);
+        $display("IJTAG path %0d TCK cycles with %s", measured_length, setting);
     endtask
 
     // Opens every SIB and every nested SIB, checks that each partition's
     // BIST register and diagnosis register read their idle values, and
     // closes the network again.
     task automatic check_every_segment();
-        logic [255:0] write_bits;
-        logic [255:0] read_bits;
-        logic [7:0] status;
-        logic [11:0] diagnosis;
-        int offset;
-
-        for (int step = 0; step < 3; step++) begin
-            write_bits = '0;
-            for (int index = 0; index < PARTITIONS; index++) begin
-                offset = segment_offset(index);
-                write_bits[offset] = step < 2;
-                if (step == 1) write_bits[offset + 9] = 1'b1;
+        network_scan('1, '0, '0);
+        network_scan('1, '0, '1);
+        for (int index = 0; index < PARTITIONS; index++) begin
+            if (captured_status[index] !== 8'b0101_0000) begin
+                fail($sformatf("partition %0d BIST register %b", index, captured_status[index]));
             end
-            tap_shift(1'b0, network_length(), write_bits, read_bits);
-
-            for (int index = 0; index < PARTITIONS; index++) begin
-                offset = segment_offset(index);
-                if (read_bits[offset] !== (step > 0)) begin
-                    fail($sformatf("SIB of partition %0d captures %b", index, read_bits[offset]));
-                end
-                if (step > 0) begin
-                    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-                        status[bit_index] = read_bits[offset + 8 - bit_index];
-                    end
-                    if (status !== 8'b0101_0000 || read_bits[offset + 9] !== (step == 2)) begin
-                        fail($sformatf("partition %0d BIST register %b, nested SIB %b", index, status, read_bits[offset + 9]));
-                    end
-                end
-                if (step == 2) begin
-                    for (int bit_index = 0; bit_index < 12; bit_index++) begin
-                        diagnosis[bit_index] = read_bits[offset + 21 - bit_index];
-                    end
-                    if (diagnosis !== 12'h000) fail($sformatf("partition %0d diagnosis %h before any BIST", index, diagnosis));
-                end
-            end
-            for (int index = 0; index < PARTITIONS; index++) begin
-                segment_length[index] = step == 0 ? 10 : step == 1 ? 22 : 1;
+        end
+        network_scan('0, '0, '0);
+        for (int index = 0; index < PARTITIONS; index++) begin
+            if (captured_diagnosis[index] !== 12'h000) begin
+                fail($sformatf("partition %0d diagnosis %h before any BIST", index, captured_diagnosis[index]));
             end
         end
     endtask
 
     task automatic clear_network();
-        logic [7:0] status;
-        logic [11:0] diagnosis;
+        if (open_segments() != '0) network_scan('0, '0, '0);
+    endtask
 
-        for (int index = 0; index < PARTITIONS; index++) begin
-            if (segment_length[index] > 1) ijtag_scan(index, 1'b0, 1'b0, 1'b0, status, diagnosis);
+    // Memory BIST results
+    // A fault is expected only where +fault_partition and +bist_diagnosis
+    // say so, and the names follow the diagnosis register's bits.
+    int fault_partition;
+    logic [11:0] fault_diagnosis;
+    bit bist_completed [0:PARTITIONS-1];
+
+    initial begin
+        fault_partition = -1;
+        fault_diagnosis = '0;
+        void'($value$plusargs("fault_partition=%d", fault_partition));
+        void'($value$plusargs("bist_diagnosis=%h", fault_diagnosis));
+        for (int index = 0; index < PARTITIONS; index++) bist_completed[index] = 1'b0;
+    end
+
+    function automatic string macro_name(input int bit_index);
+        case (bit_index)
+            8:       return "channel_a";
+            9:       return "channel_b";
+            10:      return "sum";
+            11:      return "codeword";
+            default: return $sformatf("path%0d", bit_index);
+        endcase
+    endfunction
+
+    function automatic string macro_list(input logic [11:0] flags);
+        string names;
+        int count;
+
+        if ($isunknown(flags)) return "unknown macros";
+        names = "";
+        count = 0;
+        for (int bit_index = 0; bit_index < 12; bit_index++) begin
+            if (flags[bit_index]) begin
+                if (count > 0) names = {names, ", "};
+                names = {names, macro_name(bit_index)};
+                count++;
+            end
         end
+        if (count == 0) return "no macro";
+        if (count == 1) return {"macro ", names};
+        return {"macros ", names};
+    endfunction
+
+    // BIST of every partition in set, each reached through its own SIB while
+    // the other SIBs stay closed. A capture while the request is pending still
+    // shows the previous run's done, so busy must be seen before done counts.
+    task automatic run_bist_set(input logic [PARTITIONS-1:0] set);
+        logic [PARTITIONS-1:0] busy_seen;
+        logic [PARTITIONS-1:0] finished;
+        logic [11:0] expected;
+        string setting;
+        string failures;
+        int polls;
+
+        if (open_segments() != '0 || segment_run != '0) fail("BIST started from an open network");
+        measure_network();
+        network_scan(set, '0, '0);
+        measure_network();
+        for (int index = 0; index < PARTITIONS; index++) begin
+            if (set[index] && captured_status[index][2:0] !== {bist_completed[index], 2'b00}) begin
+                fail($sformatf("partition %0d BIST status %b before its run", index, captured_status[index][3:0]));
+            end
+        end
+
+        // raise run, then wait for busy and done in every partition of the set
+        network_scan(set, set, '0);
+        busy_seen = '0;
+        finished = '0;
+        polls = 0;
+        while (finished != set) begin
+            network_scan(set, set, '0);
+            for (int index = 0; index < PARTITIONS; index++) begin
+                if (set[index]) begin
+                    busy_seen[index] |= captured_status[index][1] === 1'b1;
+                    finished[index] = busy_seen[index] && captured_status[index][2] === 1'b1;
+                end
+            end
+            if (++polls > 200) fail($sformatf("BIST not done in partitions %b", set & ~finished));
+        end
+
+        // diagnosis through the nested SIBs, with run falling
+        network_scan(set, set, set);
+        setting = describe_network();
+        measure_next = 1'b1;
+        network_scan(set, '0, set);
+        $display("IJTAG path %0d TCK cycles with %s", measured_length, setting);
+
+        failures = "";
+        for (int index = 0; index < PARTITIONS; index++) begin
+            if (set[index]) begin
+                expected = index == fault_partition ? fault_diagnosis : 12'h000;
+                bist_completed[index] = 1'b1;
+                if (captured_status[index][3:1] !== {expected != 12'h000, 2'b10}
+                    || captured_diagnosis[index] !== expected) begin
+                    if (failures.len() > 0) failures = {failures, ", and "};
+                    failures = {failures, $sformatf("partition %0d reports %s faulty", index,
+                                                    macro_list(captured_diagnosis[index]))};
+                    failures = {failures, $sformatf(" (status %b, diagnosis %h, expected %h)",
+                                                    captured_status[index][3:0], captured_diagnosis[index], expected)};
+                end else if (expected != 12'h000) begin
+                    $display("BIST partition %0d reports %s faulty (diagnosis %h) as expected", index,
+                             macro_list(expected), expected);
+                end else begin
+                    $display("BIST partition %0d passes", index);
+                end
+            end
+        end
+        if (failures.len() > 0) fail(failures);
+        clear_network();
     endtask
 
     // Power-up: all three resets together, trst_n first to rise
@@ -1050,10 +1249,6 @@ module polar_top_tb;
 
     task automatic run_tap_bist();
         logic [255:0] read_bits;
-        logic [7:0] status;
-        logic [11:0] diagnosis;
-        logic [31:0] register;
-        logic ignored;
 
         // bring_up released trst_n with TMS high and stepped to Run-Test/Idle
         // on the first edge
@@ -1070,32 +1265,36 @@ module polar_top_tb;
         tap_instruction(4'b0110);
         tap_shift(1'b0, 1, '0, read_bits);
 
-        // IJTAG: eight closed SIBs, then one partition opened and tested
+        // IJTAG: eight closed SIBs, then one partition of each row alone,
+        // then all eight together
         tap_instruction(IR_IJTAG);
         tap_shift(1'b0, 8, '0, read_bits);
         if (read_bits[7:0] !== 8'h00) fail("closed SIBs capture 1");
         check_every_segment();
         run_frames_during_bist();
-        run_bist_on(BIST_PARTITION, status);
-        if (status[3] !== 1'b0) fail("BIST reports a failure on good macros");
-        ijtag_scan(BIST_PARTITION, 1'b1, 1'b1, 1'b1, status, diagnosis);
-        ijtag_scan(BIST_PARTITION, 1'b1, 1'b0, 1'b1, status, diagnosis);
-        if (diagnosis !== 12'h000) fail($sformatf("diagnosis %h on good macros", diagnosis));
-        if (network_length() != 7 + 22) fail("network length");
-        clear_network();
-        tap_shift(1'b0, 8, '0, read_bits);
+        run_bist_set(PARTITIONS'(1) << LOWER_PARTITION);
+        run_bist_set(PARTITIONS'(1) << UPPER_PARTITION);
 
-        // the partitions decode afterwards, and the tested one keeps done
-        // and its clean fail flags through its own frames
+        // All eight together. Only the partitions reached alone have their
+        // done bit set when every SIB opens, which run_bist_set checks.
+        run_bist_set('1);
+        measure_network();
+
+        // the partitions decode afterwards, and every one keeps done and its
+        // clean fail flags through its own frames
         run_frames("top_smoke", 0, 100);
         send_frames(case_frame_total, PARTITIONS);
         wait_completed(frames_completed + PARTITIONS);
         expect_register(ADDRESS_STATUS, 32'h700, 32'h600);
-        ijtag_scan(BIST_PARTITION, 1'b1, 1'b0, 1'b0, status, diagnosis);
-        ijtag_scan(BIST_PARTITION, 1'b1, 1'b0, 1'b1, status, diagnosis);
-        ijtag_scan(BIST_PARTITION, 1'b1, 1'b0, 1'b1, status, diagnosis);
-        if (status[3:0] !== 4'b0100) fail($sformatf("BIST status %b after decoding", status[3:0]));
-        if (diagnosis !== 12'h000) fail($sformatf("diagnosis %h after decoding", diagnosis));
+        network_scan('1, '0, '0);
+        network_scan('1, '0, '1);
+        network_scan('1, '0, '1);
+        for (int index = 0; index < PARTITIONS; index++) begin
+            if (captured_status[index][3:0] !== 4'b0100 || captured_diagnosis[index] !== 12'h000) begin
+                fail($sformatf("partition %0d BIST status %b and diagnosis %h after decoding", index,
+                               captured_status[index][3:0], captured_diagnosis[index]));
+            end
+        end
         clear_network();
     endtask
 
@@ -1120,6 +1319,7 @@ module polar_top_tb;
         end while (status[2] !== 1'b1);
         if (status[3] !== 1'b0) fail("BIST reports a failure on good macros");
         if (frames_completed >= PARTITIONS) fail("no frame waited for the BIST");
+        bist_completed[WAIT_PARTITION] = 1'b1;
 
         waited = 0;
         while (frames_completed < PARTITIONS) begin
@@ -1129,21 +1329,36 @@ module polar_top_tb;
         clear_network();
     endtask
 
-    // +sram_fault names faulty macro instances, +bist_diagnosis the flags
-    // that the partition under test must report
-    task automatic run_tap_bist_fault();
-        logic [7:0] status;
-        logic [11:0] diagnosis;
-        logic [11:0] expected;
+    // One partition reached through its own SIB (+bist_partition), or all
+    // eight together. +fault_partition and +bist_diagnosis give the flags
+    // that a partition with faulty macros must report, and without them
+    // every partition must pass.
+    task automatic run_tap_bist_alone();
+        int partition;
 
-        if (!$value$plusargs("bist_diagnosis=%h", expected)) fail("tap_bist_fault needs +bist_diagnosis");
+        if (!$value$plusargs("bist_partition=%d", partition) || partition < 0 || partition >= PARTITIONS) begin
+            fail("tap_bist_alone needs +bist_partition from 0 to 7");
+        end
         tap_instruction(IR_IJTAG);
-        run_bist_on(BIST_PARTITION, status);
-        if (status[3] !== 1'b1) fail("BIST misses the faulty macros");
-        ijtag_scan(BIST_PARTITION, 1'b1, 1'b1, 1'b1, status, diagnosis);
-        ijtag_scan(BIST_PARTITION, 1'b1, 1'b0, 1'b1, status, diagnosis);
-        if (diagnosis !== expected) fail($sformatf("diagnosis %h, expected %h", diagnosis, expected));
-        clear_network();
+        run_bist_set(PARTITIONS'(1) << partition);
+        measure_network();
+    endtask
+
+    task automatic run_tap_bist_all();
+        tap_instruction(IR_IJTAG);
+        run_bist_set('1);
+        measure_network();
+    endtask
+
+    // The faulty partition alone, then all eight together
+    task automatic run_tap_bist_fault();
+        if (fault_partition < 0 || fault_partition >= PARTITIONS || fault_diagnosis == 12'h000) begin
+            fail("tap_bist_fault needs +fault_partition and a nonzero +bist_diagnosis");
+        end
+        tap_instruction(IR_IJTAG);
+        run_bist_set(PARTITIONS'(1) << fault_partition);
+        run_bist_set('1);
+        measure_network();
     endtask
 
     task automatic run_bist_reset();
@@ -1338,6 +1553,8 @@ module polar_top_tb;
             "regport":        run_regport();
             "tap_bist":       run_tap_bist();
             "tap_bist_fault": run_tap_bist_fault();
+            "tap_bist_alone": run_tap_bist_alone();
+            "tap_bist_all":   run_tap_bist_all();
             "resets":         run_resets();
             "reset_release":  run_reset_release();
             "bist_reset":     run_bist_reset();
