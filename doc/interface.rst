@@ -484,7 +484,10 @@ An access is a four-phase handshake on ``reg_clk``:
 
 Outside reset ``reg_ack`` rises at most 8 ``reg_clk`` cycles after ``reg_req``
 is sampled high, and falls at most 8 cycles after ``reg_req`` is sampled low.
-The registers are 32 bits wide and live in the core domain.
+The registers are 32 bits wide and live in the core domain. The core performs
+each access on one ``clk`` edge between ``reg_req`` rising and ``reg_ack``
+rising, called the performing edge below. A write changes its register on that
+edge, and a read returns the register's value in the cycle before it.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -784,7 +787,10 @@ Requests that meet
 
 The table gives the outcome wherever two requests can meet on one register, one
 resource or one reset. Where the outcome depends on an order that the ports
-cannot control, the table says which outcomes are allowed.
+cannot control, the table says which outcomes are allowed. Only ERROR can be
+changed both by a write and by hardware. CONTROL and PARTITION_ENABLE change
+only by writes, the port performs one access at a time, and writes to the RO
+registers are ignored, so no other register sees a write meet an update.
 
 .. list-table:: Meeting requests
    :header-rows: 1
@@ -792,26 +798,61 @@ cannot control, the table says which outcomes are allowed.
 
    * - Case
      - Outcome
-   * - ERROR write of 1 to a bit in the cycle that hardware sets it
+   * - ERROR write of 1 to a bit whose performing edge is the edge on which
+       hardware sets it
      - The bit stays set.
-   * - ERROR write that clears one bit while hardware sets the other
+   * - ERROR write that clears one bit on the edge on which hardware sets the
+       other
      - The written bit is cleared and the other is set.
-   * - Read of FRAMES_IN or FRAMES_OUT in the cycle it increments
-     - The value before the increment. Seen from the port, a read returns the
-       count of one cycle between ``reg_req`` rising and ``reg_ack`` rising.
+   * - Read of FRAMES_IN while descriptors are accepted
+     - The count includes every descriptor with a valid n accepted at least two
+       ``clk`` edges before the performing edge, and none accepted later. A
+       descriptor accepted on the edge before the performing edge is counted
+       by the next read.
+   * - Read of FRAMES_OUT while results leave
+     - The count includes every result whose last soft beat was taken on an
+       edge before the performing edge, and none taken on it or later. No
+       result is counted twice or skipped.
    * - Read of STATUS or ERROR
-     - The value of one cycle between ``reg_req`` rising and ``reg_ack`` rising.
-   * - CONTROL or PARTITION_ENABLE write while a frame is being received
-     - The frame completes on the partition already chosen. The next dispatch
-       decision uses the new value. Descriptors accepted before ``reg_req``
-       rises use the old value, those accepted after ``reg_ack`` rises the new
-       one, and those in between either.
+     - The value in the cycle before the performing edge. ERROR shows an
+       offending beat from the second edge after the edge that took it.
+   * - STATUS read while a partition's BIST is pending or running
+     - Bit p is 1, as for a partition with work.
+   * - CONTROL or PARTITION_ENABLE write while descriptors are offered
+     - A frame already started completes on the partition chosen for it, and
+       ``llr_tready`` stays as it is inside a frame. A descriptor accepted up to
+       one edge after the performing edge can still be sent by the old value,
+       and every later descriptor goes by the new value. Seen from the port,
+       descriptors accepted before ``reg_req`` rises use the old value, those
+       accepted after ``reg_ack`` rises the new one, and those in between
+       either.
+   * - CONTROL.dispatch_enable or every PARTITION_ENABLE bit cleared
+     - ``llr_tready`` stays low before the next descriptor until a write
+       enables dispatch again. Frames already accepted are decoded and their
+       results leave as usual.
    * - Partition disabled while it holds frames
      - Its frames are decoded and their results leave in order. It is given no
        new frame.
    * - Frames of different lengths finishing out of order in different
        partitions
      - Results leave in the order of their descriptors, each with its own tag.
+   * - A partition's channel buffer freed in the cycle a frame is dispatched to
+       it
+     - Both are counted, so the partition keeps the right number of credits.
+   * - Order FIFO full while the oldest result is read out
+     - The oldest frame's entry is freed when the collector takes its last beat
+       from the row chain, while at most one earlier beat of that result still
+       waits to leave on the soft stream. ``llr_tready`` can then rise before
+       the next descriptor.
+   * - ``llr_tvalid`` and ``soft_tready`` both low, or both streams stalled
+       at once
+     - The streams do not wait for each other. Every beat is held until it is
+       taken, and none is lost or repeated. Every frame whose last LLR beat
+       has been accepted is decoded and its result offered without further LLR
+       input, once the results ahead of it have left.
+       ``soft_tready`` low stalls the LLR stream only before a descriptor, once
+       no enabled partition has a free channel buffer or the order FIFO holds
+       32 frames, and never inside a frame.
    * - BIST requested while the partition holds frames or unread results
      - The BIST waits until they are decoded and read out, and
        ``frame_in_ready`` is low before the next descriptor meanwhile. No frame
@@ -824,6 +865,21 @@ cannot control, the table says which outcomes are allowed.
        has run. Clearing the partition's enable bit first avoids the stall.
    * - ``run`` cleared during a BIST
      - The BIST completes.
+   * - ``run`` set again while the partition's request is pending
+     - One BIST runs.
+   * - ``run`` cleared and set again while the partition's BIST runs
+     - The second request is dropped, because the controller ignores a start
+       while it is busy. A rising edge of ``run`` after the capture that shows
+       done at 1 starts a new run.
+   * - Update-DR that closes an open SIB
+     - ``run`` and ``nested_sib`` take the values shifted into their cells in
+       the same update. A 1 in the ``run`` cell then keeps ``run`` set, or sets
+       it and requests a BIST. Opening a SIB changes neither.
+   * - BIST requested in several partitions by one update
+     - Each partition runs its own BIST as soon as it is idle, and their done
+       bits can rise in different captures.
+   * - TAP taken to Test-Logic-Reset with TMS during a BIST
+     - As under ``trst_n`` alone. The BIST completes and its status is free.
    * - ``rst_n`` during a BIST
      - As under ``rst_n`` alone. The BIST stops and does not restart while
        ``run`` stays 1.

@@ -822,8 +822,12 @@ count while no beat, grant or result passes through it. The dispatcher's
 framing, frame settings and credits, the collector's frame settings, the order
 FIFO's pointers and the settings registers are gated with their load
 conditions. Left on the free clock are the TAP (tck), the synchronisers, the
-reset pipeline of each slice, the two valid flops of the passing bus, and the
-one-bit handshake flops that load in every cycle. At least 95% of the flops of
+reset pipeline of each slice, the two valid flops of the passing bus, the
+one-bit handshake flops that load in every cycle, and the pending bit of the
+frames-out counter. That bit registers the end of a sent frame and enables the
+counter's gate a cycle later, so that ``soft_tready`` does not reach the gate's
+enable, and a read adds it to the count, so the register reads as before. At
+least 95% of the flops of
 each level must be behind a gate. All gates use the wrapper ``clock_gate`` around
 ``ICGx1_ASAP7_75t_L``.
 
@@ -879,43 +883,43 @@ Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
 The core is a square sized from the synthesised netlist. The floorplan stage
-adds to the cell area the growth of every flop into its scan twin, allows a
-tenth more for the clock tree, port buffers and repair, adds the macros, divides
-by 0.54 and rounds the side up to 1.08 um. At six paths the macros take 8 x
-16.72 x 21.60 = 2,889.2 um\ :sup:`2` for the 128x64 and 2 x 8.36 x 42.00 =
-702.2 um\ :sup:`2` for the 256x32, 3,591.5 um\ :sup:`2` in all. The plan's
-budget of 3,900 um\ :sup:`2` of cells would give a core of about 118 um, but
-the synthesised partition is much larger than that budget. The outline adds a
-1.08 um margin on every side of the core.
+adds to the cell area the growth of every flop into its scan twin, multiplies
+by a growth factor for the clock tree, port buffers and repair, adds the
+macros, divides by 0.54 and rounds the side up to 1.08 um. At six paths the
+macros take 8 x 16.72 x 21.60 = 2,889.2 um\ :sup:`2` for the 128x64 and 2 x
+8.36 x 42.00 = 702.2 um\ :sup:`2` for the 256x32, 3,591.5 um\ :sup:`2` in
+all. The outline adds a 1.08 um margin on every side of the core.
 
-The first two placed runs were made at eight paths and gave cores of 157.68 um
-(partition run 1) and 153.36 um (partition run 2). At six paths the flow's
-synthesis gives 50,171 cells and 5,701 um\ :sup:`2`, and the floorplan stage
-sizes the core at 138.24 um, so the partition is 140.40 um square. Partition
-runs 3 and 4 placed it at that size and met setup after placement:
+The growth factor comes from the routed partition. Run part_signoff2 was
+floorplanned with a factor of 1.10 and routed 6,033.8 um\ :sup:`2` of
+standard cells from 5,705.8 um\ :sup:`2` synthesised and 276.3 um\ :sup:`2`
+of scan growth, which is a factor of 1.009. Its 138.24 um core therefore came
+to 50.8% utilization after routing, not 54%. With a factor of 1.01 the sizing
+is
 
-.. list-table:: Placed partition at six paths
+.. list-table:: Partition outline at RTL freeze
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 60 40
 
-   * - Figure
-     - Run 3
-     - Run 4
-   * - Worst setup slack, slow corner
-     - +48.4 ps
-     - +32.9 ps
-   * - Worst hold slack, ideal clocks
-     - -2.8 ps
-     - -0.5 ps
-   * - Utilisation after placement
-     - 49.7%
-     - 49%
-   * - SLVT share
-     - 20.7%
-     - 20.1%
+   * - Step
+     - Value
+   * - Synthesised cells and scan growth
+     - 5,705.8 + 276.3 = 5,982.1 um\ :sup:`2`
+   * - Times 1.01 for tree and repair
+     - 6,041.9 um\ :sup:`2`
+   * - Plus macros
+     - 9,633.4 um\ :sup:`2`
+   * - Divided by 0.54
+     - 17,839.6 um\ :sup:`2`, a side of 133.57 um
+   * - Core side, rounded up to 1.08 um
+     - 133.92 um (124 x 1.08)
+   * - Die side, with the margins
+     - 136.08 um, 18,517.8 um\ :sup:`2`
 
-The slacks rest on the SRAMs' typical view and on ideal clocks, so they are
-estimates. No clock tree, routing or full sign-off run has been made.
+Rounding up keeps the utilization at or below 54% (53.7% for the expected
+cells). The earlier outlines were 157.68 um and 153.36 um at eight paths
+(partition runs 1 and 2) and 138.24 um at six paths (runs 3 and 4, and the
+routed run part_signoff2).
 
 The floorplan follows the data flow. The path memories and channel buffers stand
 in two columns of four along the west and east edges, with their pins facing
