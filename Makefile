@@ -169,9 +169,15 @@ $(PART)/5_route.odb: $(PART)/4_cts.odb flow/part/route.tcl
 	FLOW_BUILD=$(PART) $(STAGE) flow/part/route.tcl 2>&1 | tee $(PART)/logs/5_route.log
 	$(STAMPS) record $@
 
-# Repair on extracted parasitics, rerouting only the nets it touches
-$(PART)/5_eco.odb: $(PART)/5_route.odb flow/part/eco.tcl
-	FLOW_BUILD=$(PART) $(STAGE) flow/part/eco.tcl 2>&1 | tee $(PART)/logs/5_eco.log
+# Repair on extracted parasitics, rerouting only the nets it touches. The
+# router is started again in a new session if it stops on a pin without an
+# access point, and after two such stops every net is routed again.
+$(PART)/5_2_eco_repair.odb: $(PART)/5_route.odb flow/part/eco.tcl
+	FLOW_BUILD=$(PART) $(STAGE) flow/part/eco.tcl 2>&1 | tee $(PART)/logs/5_2_eco_repair.log
+	$(STAMPS) record $@
+
+$(PART)/5_eco.odb: $(PART)/5_2_eco_repair.odb flow/part/eco_route.tcl flow/eco_unroute.tcl scripts/eco_route.sh
+	FLOW_BUILD=$(PART) scripts/eco_route.sh $(PART)/logs/5_eco.log 2 $(STAGE) flow/part/eco_route.tcl
 	$(STAMPS) record $@
 
 $(PART)/6_final.odb: $(PART)/5_eco.odb flow/part/finish.tcl
@@ -230,8 +236,10 @@ $(TOP)/5_2_eco_repair.odb: $(TOP)/5_route.odb flow/top/eco.tcl flow/top/exceptio
 	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(STAGE) flow/top/eco.tcl 2>&1 | tee $(TOP)/logs/5_2_eco_repair.log
 	$(STAMPS) record $@
 
-$(TOP)/5_eco.odb: $(TOP)/5_2_eco_repair.odb flow/top/eco_route.tcl flow/top/exceptions.tcl
-	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(ROUTE_STAGE) flow/top/eco_route.tcl 2>&1 | tee $(TOP)/logs/5_eco.log
+$(TOP)/5_eco.odb: $(TOP)/5_2_eco_repair.odb flow/top/eco_route.tcl flow/top/exceptions.tcl flow/eco_unroute.tcl \
+		scripts/eco_route.sh
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) scripts/eco_route.sh $(TOP)/logs/5_eco.log 0 \
+		$(ROUTE_STAGE) flow/top/eco_route.tcl
 	$(STAMPS) record $@
 
 $(TOP)/6_final.odb: $(TOP)/$(TOP_FINAL_SOURCE).odb flow/top/finish.tcl

@@ -12,34 +12,14 @@ set_cell_limits
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
+source $project_root/flow/eco_unroute.tcl
+
 # Detailed route
-# On route 3 the router stopped after an hour with DRT-1231, a pin of an
-# untouched flop without an access point. The nets on that pin's cell
-# then lose their wires too, and the router runs again.
-for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$round == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-        error "detailed routing failed in round $round: $message"
-    }
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-        error "detailed routing failed in round $round on $pin, a pin of no instance"
-    }
-    global_route -start_incremental
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    puts "round $round: $pin had no access point; the nets of [$inst getName] are routed again"
-}
+# On routes 3 and 6 the router stopped with DRT-1231, a pin of an untouched
+# flop without an access point. scripts/eco_route.sh then starts this stage
+# again with that flop's nets unrouted, in a new session, since a session
+# in which detailed_route failed keeps none of the old wires.
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.txt
 global_connect
 
