@@ -754,11 +754,15 @@ Scan
 
 Every flop is scanned except the TAP and the IJTAG network, which the BIST run
 covers. ASAP7's scan flops have no asynchronous reset, so the scanned logic uses
-synchronous resets only. The partition has four chains and the top sixteen. Each
-top chain passes through two chains of one partition (chains 0 and 1 of
-partition p in top chain 2p, chains 2 and 3 in top chain 2p+1) and a share of
-the top's own flops. Chains are stitched after synthesis, and the RTL ties
-``scan_out`` low. In the ``shift`` mode every clock runs at 100 MHz, ``scan_en``
+synchronous resets only. The partition has four chains of about 946 flops and
+the top sixteen. Top chains 0 to 14 each take a strip of the top's own core
+flops by x, running north through half the strip, through two or three of the
+partitions' 32 chains (west to east, each column's upper partition first) and
+south through the other half. Chain 15 holds the register-port flops alone,
+because the chains carry no lock-up latches between clocks. A chain with three
+partition chains sets the shift length (3,542 cycles on route 7). Chains are
+stitched by location after global placement, and the RTL ties ``scan_out``
+low. In the ``shift`` mode every clock runs at 100 MHz, ``scan_en``
 is 1, and every clock gate is held open through its test enable, which takes
 ``scan_en``.
 

@@ -12,18 +12,18 @@ cd "$root"
 candidate=${1:-rtl/top/frame_dispatcher.sv}
 work=${2:-build/formal/dispatcher_gating}
 
-for tool in git sby yosys yosys-abc z3; do
+for tool in sby yosys yosys-abc z3; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -f "$candidate" ] || fail "$candidate missing"
 
 # The reference is the last version without the framing, dispatch and credit
-# gates, so the check needs a clone with history back to that commit.
-reference_commit=5750009^
+# gates, from the commit before 5750009 (tests/cases/formal).
+reference=tests/cases/formal/frame_dispatcher_reference.sv
 rm -rf "$work"
 mkdir -p "$work"
-git show "$reference_commit:rtl/top/frame_dispatcher.sv" > "$work/frame_dispatcher.old.sv" \
-    || fail "commit $reference_commit not in this clone"
+[ -f "$reference" ] || fail "$reference missing"
+cp "$reference" "$work/frame_dispatcher.old.sv"
 sed 's/^module frame_dispatcher (/module frame_dispatcher_reference (/' \
     "$work/frame_dispatcher.old.sv" > "$work/reference.sv"
 grep -q '^module frame_dispatcher_reference (' "$work/reference.sv" || fail "reference module not renamed"

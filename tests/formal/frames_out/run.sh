@@ -12,18 +12,18 @@ cd "$root"
 candidate=${1:-rtl/top/control_registers.sv}
 work=${2:-build/formal/frames_out}
 
-for tool in git sby yosys yosys-abc z3; do
+for tool in sby yosys yosys-abc z3; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -f "$candidate" ] || fail "$candidate missing"
 
-# The reference is the last version with the enable taken straight from
-# frame_sent, so the check needs a clone with history back to that commit.
-reference_commit=5750009
+# The reference is the version of commit 5750009, whose gate enable came
+# straight from frame_sent (tests/cases/formal).
+reference=tests/cases/formal/control_registers_reference.sv
 rm -rf "$work"
 mkdir -p "$work"
-git show "$reference_commit:rtl/top/control_registers.sv" > "$work/control_registers.old.sv" \
-    || fail "commit $reference_commit not in this clone"
+[ -f "$reference" ] || fail "$reference missing"
+cp "$reference" "$work/control_registers.old.sv"
 sed 's/^module control_registers (/module control_registers_reference (/' \
     "$work/control_registers.old.sv" > "$work/reference.sv"
 grep -q '^module control_registers_reference (' "$work/reference.sv" || fail "reference module not renamed"
@@ -43,4 +43,4 @@ fi
 for task in prove cover wrap wrap_cover; do
     grep -q "\[frames_out_$task\] DONE (PASS" sby.log || fail "$task gave no PASS, see $work/sby.log"
 done
-echo "FORMAL PASS: every output of control_registers equals the reference at commit $reference_commit"
+echo "FORMAL PASS: every output of control_registers equals the reference of commit 5750009"
