@@ -177,10 +177,20 @@ $(PART)/5_2_eco_repair.odb: $(PART)/5_route.odb flow/part/eco.tcl
 	$(STAMPS) record $@
 
 $(PART)/5_eco.odb: $(PART)/5_2_eco_repair.odb flow/part/eco_route.tcl flow/eco_unroute.tcl scripts/eco_route.sh
-	FLOW_BUILD=$(PART) scripts/eco_route.sh $(PART)/logs/5_eco.log 2 $(STAGE) flow/part/eco_route.tcl
+	FLOW_BUILD=$(PART) scripts/eco_route.sh $(PART)/logs/5_eco.log 2 env $(STAGE) flow/part/eco_route.tcl
 	$(STAMPS) record $@
 
-$(PART)/6_final.odb: $(PART)/5_eco.odb flow/part/finish.tcl
+$(PART)/5_4_eco2_repair.odb: $(PART)/5_eco.odb flow/part/eco.tcl
+	FLOW_BUILD=$(PART) ECO_SOURCE=5_eco ECO_REPAIR=5_4_eco2_repair $(STAGE) flow/part/eco.tcl 2>&1 | \
+		tee $(PART)/logs/5_4_eco2_repair.log
+	$(STAMPS) record $@
+
+$(PART)/5_eco2.odb: $(PART)/5_4_eco2_repair.odb flow/part/eco_route.tcl flow/eco_unroute.tcl scripts/eco_route.sh
+	FLOW_BUILD=$(PART) ECO_REPAIR=5_4_eco2_repair ECO_OUTPUT=5_eco2 scripts/eco_route.sh $(PART)/logs/5_eco2.log 2 \
+		env $(STAGE) flow/part/eco_route.tcl
+	$(STAMPS) record $@
+
+$(PART)/6_final.odb: $(PART)/5_eco2.odb flow/part/finish.tcl
 	FLOW_BUILD=$(PART) $(STAGE) flow/part/finish.tcl 2>&1 | tee $(PART)/logs/6_final.log
 	$(STAMPS) record $@
 
@@ -239,7 +249,7 @@ $(TOP)/5_2_eco_repair.odb: $(TOP)/5_route.odb flow/top/eco.tcl flow/top/exceptio
 $(TOP)/5_eco.odb: $(TOP)/5_2_eco_repair.odb flow/top/eco_route.tcl flow/top/exceptions.tcl flow/eco_unroute.tcl \
 		scripts/eco_route.sh
 	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) scripts/eco_route.sh $(TOP)/logs/5_eco.log 0 \
-		$(ROUTE_STAGE) flow/top/eco_route.tcl
+		env $(ROUTE_STAGE) flow/top/eco_route.tcl
 	$(STAMPS) record $@
 
 $(TOP)/6_final.odb: $(TOP)/$(TOP_FINAL_SOURCE).odb flow/top/finish.tcl

@@ -1,6 +1,14 @@
 # Timing and slew repair on the routed partition, up to the new guides
 source $::env(PROJECT_ROOT)/flow/setup.tcl
-read_db $build_dir/5_route.odb
+
+# Rounds
+# The repair estimates the nets that it changes from wire-load models, so a
+# second round repairs on the first round's extracted wires: at the 54%
+# outline the first round left -2.1 ps of setup at SS and -3.8 ps of hold
+# at FF once its nets were routed.
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "5_2_eco_repair"}]
+read_db $build_dir/$eco_source.odb
 set ::clock_tree_built 1
 read_constraints $project_root/sdc/polar_part.sdc
 relax_test_pins
@@ -8,7 +16,7 @@ set_propagated_clock [all_clocks]
 set_wire_models
 set_cell_limits
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_route.spef
+    read_spef -corner $corner $build_dir/$eco_source.spef
 }
 
 set block [ord::get_db_block]
@@ -64,6 +72,6 @@ dict for {name net} $touched {
     }
 }
 puts "nets routed again: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_repair}_congestion.rpt
 
-write_db $build_dir/5_2_eco_repair.odb
+write_db $build_dir/$eco_repair.odb

@@ -1,6 +1,6 @@
 # Fill and the final database for streaming
 source $::env(PROJECT_ROOT)/flow/setup.tcl
-read_db $build_dir/5_eco.odb
+read_db $build_dir/5_eco2.odb
 
 # Fill
 # Plain fillers only, because decap cells placed after routing can break
