@@ -92,218 +92,218 @@ reason = "in shift the test-mode bypass hands each reset straight to its flops, 
 
 # Supply bumps
 # Thirteen columns and seven rows of bumps on a 50 um pitch stand centred on
-# the 633.96 x 333.72 um die, from (16.98, 16.86) um, and alternate VDD and
+# the 616.68 x 325.08 um die, from (8.34, 12.54) um, and alternate VDD and
 # VSS, the south-west one being VDD. Each bump's 16 um pad feeds the three
 # M9 fingers of its own net under it, at three points each. The lists are
 # written by scripts/bump_sources.tcl (make bump-sources) from the floorplan.
 [power]
 sources.VDD = [
-    ["M9", 9.98, 10.86], ["M9", 9.98, 16.86], ["M9", 9.98, 22.86], ["M9", 14.98, 10.86],
-    ["M9", 14.98, 16.86], ["M9", 14.98, 22.86], ["M9", 19.98, 10.86], ["M9", 19.98, 16.86],
-    ["M9", 19.98, 22.86], ["M9", 9.98, 110.86], ["M9", 9.98, 116.86], ["M9", 9.98, 122.86],
-    ["M9", 14.98, 110.86], ["M9", 14.98, 116.86], ["M9", 14.98, 122.86], ["M9", 19.98, 110.86],
-    ["M9", 19.98, 116.86], ["M9", 19.98, 122.86], ["M9", 9.98, 210.86], ["M9", 9.98, 216.86],
-    ["M9", 9.98, 222.86], ["M9", 14.98, 210.86], ["M9", 14.98, 216.86], ["M9", 14.98, 222.86],
-    ["M9", 19.98, 210.86], ["M9", 19.98, 216.86], ["M9", 19.98, 222.86], ["M9", 9.98, 310.86],
-    ["M9", 9.98, 316.86], ["M9", 9.98, 322.86], ["M9", 14.98, 310.86], ["M9", 14.98, 316.86],
-    ["M9", 14.98, 322.86], ["M9", 19.98, 310.86], ["M9", 19.98, 316.86], ["M9", 19.98, 322.86],
-    ["M9", 59.98, 60.86], ["M9", 59.98, 66.86], ["M9", 59.98, 72.86], ["M9", 64.98, 60.86],
-    ["M9", 64.98, 66.86], ["M9", 64.98, 72.86], ["M9", 69.98, 60.86], ["M9", 69.98, 66.86],
-    ["M9", 69.98, 72.86], ["M9", 59.98, 160.86], ["M9", 59.98, 166.86], ["M9", 59.98, 172.86],
-    ["M9", 64.98, 160.86], ["M9", 64.98, 166.86], ["M9", 64.98, 172.86], ["M9", 69.98, 160.86],
-    ["M9", 69.98, 166.86], ["M9", 69.98, 172.86], ["M9", 59.98, 260.86], ["M9", 59.98, 266.86],
-    ["M9", 59.98, 272.86], ["M9", 64.98, 260.86], ["M9", 64.98, 266.86], ["M9", 64.98, 272.86],
-    ["M9", 69.98, 260.86], ["M9", 69.98, 266.86], ["M9", 69.98, 272.86], ["M9", 109.98, 10.86],
-    ["M9", 109.98, 16.86], ["M9", 109.98, 22.86], ["M9", 114.98, 10.86], ["M9", 114.98, 16.86],
-    ["M9", 114.98, 22.86], ["M9", 119.98, 10.86], ["M9", 119.98, 16.86], ["M9", 119.98, 22.86],
-    ["M9", 109.98, 110.86], ["M9", 109.98, 116.86], ["M9", 109.98, 122.86], ["M9", 114.98, 110.86],
-    ["M9", 114.98, 116.86], ["M9", 114.98, 122.86], ["M9", 119.98, 110.86], ["M9", 119.98, 116.86],
-    ["M9", 119.98, 122.86], ["M9", 109.98, 210.86], ["M9", 109.98, 216.86], ["M9", 109.98, 222.86],
-    ["M9", 114.98, 210.86], ["M9", 114.98, 216.86], ["M9", 114.98, 222.86], ["M9", 119.98, 210.86],
-    ["M9", 119.98, 216.86], ["M9", 119.98, 222.86], ["M9", 109.98, 310.86], ["M9", 109.98, 316.86],
-    ["M9", 109.98, 322.86], ["M9", 114.98, 310.86], ["M9", 114.98, 316.86], ["M9", 114.98, 322.86],
-    ["M9", 119.98, 310.86], ["M9", 119.98, 316.86], ["M9", 119.98, 322.86], ["M9", 159.98, 60.86],
-    ["M9", 159.98, 66.86], ["M9", 159.98, 72.86], ["M9", 164.98, 60.86], ["M9", 164.98, 66.86],
-    ["M9", 164.98, 72.86], ["M9", 169.98, 60.86], ["M9", 169.98, 66.86], ["M9", 169.98, 72.86],
-    ["M9", 159.98, 160.86], ["M9", 159.98, 166.86], ["M9", 159.98, 172.86], ["M9", 164.98, 160.86],
-    ["M9", 164.98, 166.86], ["M9", 164.98, 172.86], ["M9", 169.98, 160.86], ["M9", 169.98, 166.86],
-    ["M9", 169.98, 172.86], ["M9", 159.98, 260.86], ["M9", 159.98, 266.86], ["M9", 159.98, 272.86],
-    ["M9", 164.98, 260.86], ["M9", 164.98, 266.86], ["M9", 164.98, 272.86], ["M9", 169.98, 260.86],
-    ["M9", 169.98, 266.86], ["M9", 169.98, 272.86], ["M9", 209.98, 10.86], ["M9", 209.98, 16.86],
-    ["M9", 209.98, 22.86], ["M9", 214.98, 10.86], ["M9", 214.98, 16.86], ["M9", 214.98, 22.86],
-    ["M9", 219.98, 10.86], ["M9", 219.98, 16.86], ["M9", 219.98, 22.86], ["M9", 209.98, 110.86],
-    ["M9", 209.98, 116.86], ["M9", 209.98, 122.86], ["M9", 214.98, 110.86], ["M9", 214.98, 116.86],
-    ["M9", 214.98, 122.86], ["M9", 219.98, 110.86], ["M9", 219.98, 116.86], ["M9", 219.98, 122.86],
-    ["M9", 209.98, 210.86], ["M9", 209.98, 216.86], ["M9", 209.98, 222.86], ["M9", 214.98, 210.86],
-    ["M9", 214.98, 216.86], ["M9", 214.98, 222.86], ["M9", 219.98, 210.86], ["M9", 219.98, 216.86],
-    ["M9", 219.98, 222.86], ["M9", 209.98, 310.86], ["M9", 209.98, 316.86], ["M9", 209.98, 322.86],
-    ["M9", 214.98, 310.86], ["M9", 214.98, 316.86], ["M9", 214.98, 322.86], ["M9", 219.98, 310.86],
-    ["M9", 219.98, 316.86], ["M9", 219.98, 322.86], ["M9", 259.98, 60.86], ["M9", 259.98, 66.86],
-    ["M9", 259.98, 72.86], ["M9", 264.98, 60.86], ["M9", 264.98, 66.86], ["M9", 264.98, 72.86],
-    ["M9", 269.98, 60.86], ["M9", 269.98, 66.86], ["M9", 269.98, 72.86], ["M9", 259.98, 160.86],
-    ["M9", 259.98, 166.86], ["M9", 259.98, 172.86], ["M9", 264.98, 160.86], ["M9", 264.98, 166.86],
-    ["M9", 264.98, 172.86], ["M9", 269.98, 160.86], ["M9", 269.98, 166.86], ["M9", 269.98, 172.86],
-    ["M9", 259.98, 260.86], ["M9", 259.98, 266.86], ["M9", 259.98, 272.86], ["M9", 264.98, 260.86],
-    ["M9", 264.98, 266.86], ["M9", 264.98, 272.86], ["M9", 269.98, 260.86], ["M9", 269.98, 266.86],
-    ["M9", 269.98, 272.86], ["M9", 309.98, 10.86], ["M9", 309.98, 16.86], ["M9", 309.98, 22.86],
-    ["M9", 314.98, 10.86], ["M9", 314.98, 16.86], ["M9", 314.98, 22.86], ["M9", 319.98, 10.86],
-    ["M9", 319.98, 16.86], ["M9", 319.98, 22.86], ["M9", 309.98, 110.86], ["M9", 309.98, 116.86],
-    ["M9", 309.98, 122.86], ["M9", 314.98, 110.86], ["M9", 314.98, 116.86], ["M9", 314.98, 122.86],
-    ["M9", 319.98, 110.86], ["M9", 319.98, 116.86], ["M9", 319.98, 122.86], ["M9", 309.98, 210.86],
-    ["M9", 309.98, 216.86], ["M9", 309.98, 222.86], ["M9", 314.98, 210.86], ["M9", 314.98, 216.86],
-    ["M9", 314.98, 222.86], ["M9", 319.98, 210.86], ["M9", 319.98, 216.86], ["M9", 319.98, 222.86],
-    ["M9", 309.98, 310.86], ["M9", 309.98, 316.86], ["M9", 309.98, 322.86], ["M9", 314.98, 310.86],
-    ["M9", 314.98, 316.86], ["M9", 314.98, 322.86], ["M9", 319.98, 310.86], ["M9", 319.98, 316.86],
-    ["M9", 319.98, 322.86], ["M9", 359.98, 60.86], ["M9", 359.98, 66.86], ["M9", 359.98, 72.86],
-    ["M9", 364.98, 60.86], ["M9", 364.98, 66.86], ["M9", 364.98, 72.86], ["M9", 369.98, 60.86],
-    ["M9", 369.98, 66.86], ["M9", 369.98, 72.86], ["M9", 359.98, 160.86], ["M9", 359.98, 166.86],
-    ["M9", 359.98, 172.86], ["M9", 364.98, 160.86], ["M9", 364.98, 166.86], ["M9", 364.98, 172.86],
-    ["M9", 369.98, 160.86], ["M9", 369.98, 166.86], ["M9", 369.98, 172.86], ["M9", 359.98, 260.86],
-    ["M9", 359.98, 266.86], ["M9", 359.98, 272.86], ["M9", 364.98, 260.86], ["M9", 364.98, 266.86],
-    ["M9", 364.98, 272.86], ["M9", 369.98, 260.86], ["M9", 369.98, 266.86], ["M9", 369.98, 272.86],
-    ["M9", 409.98, 10.86], ["M9", 409.98, 16.86], ["M9", 409.98, 22.86], ["M9", 414.98, 10.86],
-    ["M9", 414.98, 16.86], ["M9", 414.98, 22.86], ["M9", 419.98, 10.86], ["M9", 419.98, 16.86],
-    ["M9", 419.98, 22.86], ["M9", 409.98, 110.86], ["M9", 409.98, 116.86], ["M9", 409.98, 122.86],
-    ["M9", 414.98, 110.86], ["M9", 414.98, 116.86], ["M9", 414.98, 122.86], ["M9", 419.98, 110.86],
-    ["M9", 419.98, 116.86], ["M9", 419.98, 122.86], ["M9", 409.98, 210.86], ["M9", 409.98, 216.86],
-    ["M9", 409.98, 222.86], ["M9", 414.98, 210.86], ["M9", 414.98, 216.86], ["M9", 414.98, 222.86],
-    ["M9", 419.98, 210.86], ["M9", 419.98, 216.86], ["M9", 419.98, 222.86], ["M9", 409.98, 310.86],
-    ["M9", 409.98, 316.86], ["M9", 409.98, 322.86], ["M9", 414.98, 310.86], ["M9", 414.98, 316.86],
-    ["M9", 414.98, 322.86], ["M9", 419.98, 310.86], ["M9", 419.98, 316.86], ["M9", 419.98, 322.86],
-    ["M9", 459.98, 60.86], ["M9", 459.98, 66.86], ["M9", 459.98, 72.86], ["M9", 464.98, 60.86],
-    ["M9", 464.98, 66.86], ["M9", 464.98, 72.86], ["M9", 469.98, 60.86], ["M9", 469.98, 66.86],
-    ["M9", 469.98, 72.86], ["M9", 459.98, 160.86], ["M9", 459.98, 166.86], ["M9", 459.98, 172.86],
-    ["M9", 464.98, 160.86], ["M9", 464.98, 166.86], ["M9", 464.98, 172.86], ["M9", 469.98, 160.86],
-    ["M9", 469.98, 166.86], ["M9", 469.98, 172.86], ["M9", 459.98, 260.86], ["M9", 459.98, 266.86],
-    ["M9", 459.98, 272.86], ["M9", 464.98, 260.86], ["M9", 464.98, 266.86], ["M9", 464.98, 272.86],
-    ["M9", 469.98, 260.86], ["M9", 469.98, 266.86], ["M9", 469.98, 272.86], ["M9", 509.98, 10.86],
-    ["M9", 509.98, 16.86], ["M9", 509.98, 22.86], ["M9", 514.98, 10.86], ["M9", 514.98, 16.86],
-    ["M9", 514.98, 22.86], ["M9", 519.98, 10.86], ["M9", 519.98, 16.86], ["M9", 519.98, 22.86],
-    ["M9", 509.98, 110.86], ["M9", 509.98, 116.86], ["M9", 509.98, 122.86], ["M9", 514.98, 110.86],
-    ["M9", 514.98, 116.86], ["M9", 514.98, 122.86], ["M9", 519.98, 110.86], ["M9", 519.98, 116.86],
-    ["M9", 519.98, 122.86], ["M9", 509.98, 210.86], ["M9", 509.98, 216.86], ["M9", 509.98, 222.86],
-    ["M9", 514.98, 210.86], ["M9", 514.98, 216.86], ["M9", 514.98, 222.86], ["M9", 519.98, 210.86],
-    ["M9", 519.98, 216.86], ["M9", 519.98, 222.86], ["M9", 509.98, 310.86], ["M9", 509.98, 316.86],
-    ["M9", 509.98, 322.86], ["M9", 514.98, 310.86], ["M9", 514.98, 316.86], ["M9", 514.98, 322.86],
-    ["M9", 519.98, 310.86], ["M9", 519.98, 316.86], ["M9", 519.98, 322.86], ["M9", 559.98, 60.86],
-    ["M9", 559.98, 66.86], ["M9", 559.98, 72.86], ["M9", 564.98, 60.86], ["M9", 564.98, 66.86],
-    ["M9", 564.98, 72.86], ["M9", 569.98, 60.86], ["M9", 569.98, 66.86], ["M9", 569.98, 72.86],
-    ["M9", 559.98, 160.86], ["M9", 559.98, 166.86], ["M9", 559.98, 172.86], ["M9", 564.98, 160.86],
-    ["M9", 564.98, 166.86], ["M9", 564.98, 172.86], ["M9", 569.98, 160.86], ["M9", 569.98, 166.86],
-    ["M9", 569.98, 172.86], ["M9", 559.98, 260.86], ["M9", 559.98, 266.86], ["M9", 559.98, 272.86],
-    ["M9", 564.98, 260.86], ["M9", 564.98, 266.86], ["M9", 564.98, 272.86], ["M9", 569.98, 260.86],
-    ["M9", 569.98, 266.86], ["M9", 569.98, 272.86], ["M9", 609.98, 10.86], ["M9", 609.98, 16.86],
-    ["M9", 609.98, 22.86], ["M9", 614.98, 10.86], ["M9", 614.98, 16.86], ["M9", 614.98, 22.86],
-    ["M9", 619.98, 10.86], ["M9", 619.98, 16.86], ["M9", 619.98, 22.86], ["M9", 609.98, 110.86],
-    ["M9", 609.98, 116.86], ["M9", 609.98, 122.86], ["M9", 614.98, 110.86], ["M9", 614.98, 116.86],
-    ["M9", 614.98, 122.86], ["M9", 619.98, 110.86], ["M9", 619.98, 116.86], ["M9", 619.98, 122.86],
-    ["M9", 609.98, 210.86], ["M9", 609.98, 216.86], ["M9", 609.98, 222.86], ["M9", 614.98, 210.86],
-    ["M9", 614.98, 216.86], ["M9", 614.98, 222.86], ["M9", 619.98, 210.86], ["M9", 619.98, 216.86],
-    ["M9", 619.98, 222.86], ["M9", 609.98, 310.86], ["M9", 609.98, 316.86], ["M9", 609.98, 322.86],
-    ["M9", 614.98, 310.86], ["M9", 614.98, 316.86], ["M9", 614.98, 322.86], ["M9", 619.98, 310.86],
-    ["M9", 619.98, 316.86], ["M9", 619.98, 322.86],
+    ["M9", 1.34, 6.54], ["M9", 1.34, 12.54], ["M9", 1.34, 18.54], ["M9", 6.34, 6.54],
+    ["M9", 6.34, 12.54], ["M9", 6.34, 18.54], ["M9", 11.34, 6.54], ["M9", 11.34, 12.54],
+    ["M9", 11.34, 18.54], ["M9", 1.34, 106.54], ["M9", 1.34, 112.54], ["M9", 1.34, 118.54],
+    ["M9", 6.34, 106.54], ["M9", 6.34, 112.54], ["M9", 6.34, 118.54], ["M9", 11.34, 106.54],
+    ["M9", 11.34, 112.54], ["M9", 11.34, 118.54], ["M9", 1.34, 206.54], ["M9", 1.34, 212.54],
+    ["M9", 1.34, 218.54], ["M9", 6.34, 206.54], ["M9", 6.34, 212.54], ["M9", 6.34, 218.54],
+    ["M9", 11.34, 206.54], ["M9", 11.34, 212.54], ["M9", 11.34, 218.54], ["M9", 1.34, 306.54],
+    ["M9", 1.34, 312.54], ["M9", 1.34, 318.54], ["M9", 6.34, 306.54], ["M9", 6.34, 312.54],
+    ["M9", 6.34, 318.54], ["M9", 11.34, 306.54], ["M9", 11.34, 312.54], ["M9", 11.34, 318.54],
+    ["M9", 51.34, 56.54], ["M9", 51.34, 62.54], ["M9", 51.34, 68.54], ["M9", 56.34, 56.54],
+    ["M9", 56.34, 62.54], ["M9", 56.34, 68.54], ["M9", 61.34, 56.54], ["M9", 61.34, 62.54],
+    ["M9", 61.34, 68.54], ["M9", 51.34, 156.54], ["M9", 51.34, 162.54], ["M9", 51.34, 168.54],
+    ["M9", 56.34, 156.54], ["M9", 56.34, 162.54], ["M9", 56.34, 168.54], ["M9", 61.34, 156.54],
+    ["M9", 61.34, 162.54], ["M9", 61.34, 168.54], ["M9", 51.34, 256.54], ["M9", 51.34, 262.54],
+    ["M9", 51.34, 268.54], ["M9", 56.34, 256.54], ["M9", 56.34, 262.54], ["M9", 56.34, 268.54],
+    ["M9", 61.34, 256.54], ["M9", 61.34, 262.54], ["M9", 61.34, 268.54], ["M9", 101.34, 6.54],
+    ["M9", 101.34, 12.54], ["M9", 101.34, 18.54], ["M9", 106.34, 6.54], ["M9", 106.34, 12.54],
+    ["M9", 106.34, 18.54], ["M9", 111.34, 6.54], ["M9", 111.34, 12.54], ["M9", 111.34, 18.54],
+    ["M9", 101.34, 106.54], ["M9", 101.34, 112.54], ["M9", 101.34, 118.54], ["M9", 106.34, 106.54],
+    ["M9", 106.34, 112.54], ["M9", 106.34, 118.54], ["M9", 111.34, 106.54], ["M9", 111.34, 112.54],
+    ["M9", 111.34, 118.54], ["M9", 101.34, 206.54], ["M9", 101.34, 212.54], ["M9", 101.34, 218.54],
+    ["M9", 106.34, 206.54], ["M9", 106.34, 212.54], ["M9", 106.34, 218.54], ["M9", 111.34, 206.54],
+    ["M9", 111.34, 212.54], ["M9", 111.34, 218.54], ["M9", 101.34, 306.54], ["M9", 101.34, 312.54],
+    ["M9", 101.34, 318.54], ["M9", 106.34, 306.54], ["M9", 106.34, 312.54], ["M9", 106.34, 318.54],
+    ["M9", 111.34, 306.54], ["M9", 111.34, 312.54], ["M9", 111.34, 318.54], ["M9", 151.34, 56.54],
+    ["M9", 151.34, 62.54], ["M9", 151.34, 68.54], ["M9", 156.34, 56.54], ["M9", 156.34, 62.54],
+    ["M9", 156.34, 68.54], ["M9", 161.34, 56.54], ["M9", 161.34, 62.54], ["M9", 161.34, 68.54],
+    ["M9", 151.34, 156.54], ["M9", 151.34, 162.54], ["M9", 151.34, 168.54], ["M9", 156.34, 156.54],
+    ["M9", 156.34, 162.54], ["M9", 156.34, 168.54], ["M9", 161.34, 156.54], ["M9", 161.34, 162.54],
+    ["M9", 161.34, 168.54], ["M9", 151.34, 256.54], ["M9", 151.34, 262.54], ["M9", 151.34, 268.54],
+    ["M9", 156.34, 256.54], ["M9", 156.34, 262.54], ["M9", 156.34, 268.54], ["M9", 161.34, 256.54],
+    ["M9", 161.34, 262.54], ["M9", 161.34, 268.54], ["M9", 201.34, 6.54], ["M9", 201.34, 12.54],
+    ["M9", 201.34, 18.54], ["M9", 206.34, 6.54], ["M9", 206.34, 12.54], ["M9", 206.34, 18.54],
+    ["M9", 211.34, 6.54], ["M9", 211.34, 12.54], ["M9", 211.34, 18.54], ["M9", 201.34, 106.54],
+    ["M9", 201.34, 112.54], ["M9", 201.34, 118.54], ["M9", 206.34, 106.54], ["M9", 206.34, 112.54],
+    ["M9", 206.34, 118.54], ["M9", 211.34, 106.54], ["M9", 211.34, 112.54], ["M9", 211.34, 118.54],
+    ["M9", 201.34, 206.54], ["M9", 201.34, 212.54], ["M9", 201.34, 218.54], ["M9", 206.34, 206.54],
+    ["M9", 206.34, 212.54], ["M9", 206.34, 218.54], ["M9", 211.34, 206.54], ["M9", 211.34, 212.54],
+    ["M9", 211.34, 218.54], ["M9", 201.34, 306.54], ["M9", 201.34, 312.54], ["M9", 201.34, 318.54],
+    ["M9", 206.34, 306.54], ["M9", 206.34, 312.54], ["M9", 206.34, 318.54], ["M9", 211.34, 306.54],
+    ["M9", 211.34, 312.54], ["M9", 211.34, 318.54], ["M9", 251.34, 56.54], ["M9", 251.34, 62.54],
+    ["M9", 251.34, 68.54], ["M9", 256.34, 56.54], ["M9", 256.34, 62.54], ["M9", 256.34, 68.54],
+    ["M9", 261.34, 56.54], ["M9", 261.34, 62.54], ["M9", 261.34, 68.54], ["M9", 251.34, 156.54],
+    ["M9", 251.34, 162.54], ["M9", 251.34, 168.54], ["M9", 256.34, 156.54], ["M9", 256.34, 162.54],
+    ["M9", 256.34, 168.54], ["M9", 261.34, 156.54], ["M9", 261.34, 162.54], ["M9", 261.34, 168.54],
+    ["M9", 251.34, 256.54], ["M9", 251.34, 262.54], ["M9", 251.34, 268.54], ["M9", 256.34, 256.54],
+    ["M9", 256.34, 262.54], ["M9", 256.34, 268.54], ["M9", 261.34, 256.54], ["M9", 261.34, 262.54],
+    ["M9", 261.34, 268.54], ["M9", 301.34, 6.54], ["M9", 301.34, 12.54], ["M9", 301.34, 18.54],
+    ["M9", 306.34, 6.54], ["M9", 306.34, 12.54], ["M9", 306.34, 18.54], ["M9", 311.34, 6.54],
+    ["M9", 311.34, 12.54], ["M9", 311.34, 18.54], ["M9", 301.34, 106.54], ["M9", 301.34, 112.54],
+    ["M9", 301.34, 118.54], ["M9", 306.34, 106.54], ["M9", 306.34, 112.54], ["M9", 306.34, 118.54],
+    ["M9", 311.34, 106.54], ["M9", 311.34, 112.54], ["M9", 311.34, 118.54], ["M9", 301.34, 206.54],
+    ["M9", 301.34, 212.54], ["M9", 301.34, 218.54], ["M9", 306.34, 206.54], ["M9", 306.34, 212.54],
+    ["M9", 306.34, 218.54], ["M9", 311.34, 206.54], ["M9", 311.34, 212.54], ["M9", 311.34, 218.54],
+    ["M9", 301.34, 306.54], ["M9", 301.34, 312.54], ["M9", 301.34, 318.54], ["M9", 306.34, 306.54],
+    ["M9", 306.34, 312.54], ["M9", 306.34, 318.54], ["M9", 311.34, 306.54], ["M9", 311.34, 312.54],
+    ["M9", 311.34, 318.54], ["M9", 351.34, 56.54], ["M9", 351.34, 62.54], ["M9", 351.34, 68.54],
+    ["M9", 356.34, 56.54], ["M9", 356.34, 62.54], ["M9", 356.34, 68.54], ["M9", 361.34, 56.54],
+    ["M9", 361.34, 62.54], ["M9", 361.34, 68.54], ["M9", 351.34, 156.54], ["M9", 351.34, 162.54],
+    ["M9", 351.34, 168.54], ["M9", 356.34, 156.54], ["M9", 356.34, 162.54], ["M9", 356.34, 168.54],
+    ["M9", 361.34, 156.54], ["M9", 361.34, 162.54], ["M9", 361.34, 168.54], ["M9", 351.34, 256.54],
+    ["M9", 351.34, 262.54], ["M9", 351.34, 268.54], ["M9", 356.34, 256.54], ["M9", 356.34, 262.54],
+    ["M9", 356.34, 268.54], ["M9", 361.34, 256.54], ["M9", 361.34, 262.54], ["M9", 361.34, 268.54],
+    ["M9", 401.34, 6.54], ["M9", 401.34, 12.54], ["M9", 401.34, 18.54], ["M9", 406.34, 6.54],
+    ["M9", 406.34, 12.54], ["M9", 406.34, 18.54], ["M9", 411.34, 6.54], ["M9", 411.34, 12.54],
+    ["M9", 411.34, 18.54], ["M9", 401.34, 106.54], ["M9", 401.34, 112.54], ["M9", 401.34, 118.54],
+    ["M9", 406.34, 106.54], ["M9", 406.34, 112.54], ["M9", 406.34, 118.54], ["M9", 411.34, 106.54],
+    ["M9", 411.34, 112.54], ["M9", 411.34, 118.54], ["M9", 401.34, 206.54], ["M9", 401.34, 212.54],
+    ["M9", 401.34, 218.54], ["M9", 406.34, 206.54], ["M9", 406.34, 212.54], ["M9", 406.34, 218.54],
+    ["M9", 411.34, 206.54], ["M9", 411.34, 212.54], ["M9", 411.34, 218.54], ["M9", 401.34, 306.54],
+    ["M9", 401.34, 312.54], ["M9", 401.34, 318.54], ["M9", 406.34, 306.54], ["M9", 406.34, 312.54],
+    ["M9", 406.34, 318.54], ["M9", 411.34, 306.54], ["M9", 411.34, 312.54], ["M9", 411.34, 318.54],
+    ["M9", 451.34, 56.54], ["M9", 451.34, 62.54], ["M9", 451.34, 68.54], ["M9", 456.34, 56.54],
+    ["M9", 456.34, 62.54], ["M9", 456.34, 68.54], ["M9", 461.34, 56.54], ["M9", 461.34, 62.54],
+    ["M9", 461.34, 68.54], ["M9", 451.34, 156.54], ["M9", 451.34, 162.54], ["M9", 451.34, 168.54],
+    ["M9", 456.34, 156.54], ["M9", 456.34, 162.54], ["M9", 456.34, 168.54], ["M9", 461.34, 156.54],
+    ["M9", 461.34, 162.54], ["M9", 461.34, 168.54], ["M9", 451.34, 256.54], ["M9", 451.34, 262.54],
+    ["M9", 451.34, 268.54], ["M9", 456.34, 256.54], ["M9", 456.34, 262.54], ["M9", 456.34, 268.54],
+    ["M9", 461.34, 256.54], ["M9", 461.34, 262.54], ["M9", 461.34, 268.54], ["M9", 501.34, 6.54],
+    ["M9", 501.34, 12.54], ["M9", 501.34, 18.54], ["M9", 506.34, 6.54], ["M9", 506.34, 12.54],
+    ["M9", 506.34, 18.54], ["M9", 511.34, 6.54], ["M9", 511.34, 12.54], ["M9", 511.34, 18.54],
+    ["M9", 501.34, 106.54], ["M9", 501.34, 112.54], ["M9", 501.34, 118.54], ["M9", 506.34, 106.54],
+    ["M9", 506.34, 112.54], ["M9", 506.34, 118.54], ["M9", 511.34, 106.54], ["M9", 511.34, 112.54],
+    ["M9", 511.34, 118.54], ["M9", 501.34, 206.54], ["M9", 501.34, 212.54], ["M9", 501.34, 218.54],
+    ["M9", 506.34, 206.54], ["M9", 506.34, 212.54], ["M9", 506.34, 218.54], ["M9", 511.34, 206.54],
+    ["M9", 511.34, 212.54], ["M9", 511.34, 218.54], ["M9", 501.34, 306.54], ["M9", 501.34, 312.54],
+    ["M9", 501.34, 318.54], ["M9", 506.34, 306.54], ["M9", 506.34, 312.54], ["M9", 506.34, 318.54],
+    ["M9", 511.34, 306.54], ["M9", 511.34, 312.54], ["M9", 511.34, 318.54], ["M9", 551.34, 56.54],
+    ["M9", 551.34, 62.54], ["M9", 551.34, 68.54], ["M9", 556.34, 56.54], ["M9", 556.34, 62.54],
+    ["M9", 556.34, 68.54], ["M9", 561.34, 56.54], ["M9", 561.34, 62.54], ["M9", 561.34, 68.54],
+    ["M9", 551.34, 156.54], ["M9", 551.34, 162.54], ["M9", 551.34, 168.54], ["M9", 556.34, 156.54],
+    ["M9", 556.34, 162.54], ["M9", 556.34, 168.54], ["M9", 561.34, 156.54], ["M9", 561.34, 162.54],
+    ["M9", 561.34, 168.54], ["M9", 551.34, 256.54], ["M9", 551.34, 262.54], ["M9", 551.34, 268.54],
+    ["M9", 556.34, 256.54], ["M9", 556.34, 262.54], ["M9", 556.34, 268.54], ["M9", 561.34, 256.54],
+    ["M9", 561.34, 262.54], ["M9", 561.34, 268.54], ["M9", 601.34, 6.54], ["M9", 601.34, 12.54],
+    ["M9", 601.34, 18.54], ["M9", 606.34, 6.54], ["M9", 606.34, 12.54], ["M9", 606.34, 18.54],
+    ["M9", 611.34, 6.54], ["M9", 611.34, 12.54], ["M9", 611.34, 18.54], ["M9", 601.34, 106.54],
+    ["M9", 601.34, 112.54], ["M9", 601.34, 118.54], ["M9", 606.34, 106.54], ["M9", 606.34, 112.54],
+    ["M9", 606.34, 118.54], ["M9", 611.34, 106.54], ["M9", 611.34, 112.54], ["M9", 611.34, 118.54],
+    ["M9", 601.34, 206.54], ["M9", 601.34, 212.54], ["M9", 601.34, 218.54], ["M9", 606.34, 206.54],
+    ["M9", 606.34, 212.54], ["M9", 606.34, 218.54], ["M9", 611.34, 206.54], ["M9", 611.34, 212.54],
+    ["M9", 611.34, 218.54], ["M9", 601.34, 306.54], ["M9", 601.34, 312.54], ["M9", 601.34, 318.54],
+    ["M9", 606.34, 306.54], ["M9", 606.34, 312.54], ["M9", 606.34, 318.54], ["M9", 611.34, 306.54],
+    ["M9", 611.34, 312.54], ["M9", 611.34, 318.54],
 ]
 sources.VSS = [
-    ["M9", 12.48, 60.86], ["M9", 12.48, 66.86], ["M9", 12.48, 72.86], ["M9", 17.48, 60.86],
-    ["M9", 17.48, 66.86], ["M9", 17.48, 72.86], ["M9", 22.48, 60.86], ["M9", 22.48, 66.86],
-    ["M9", 22.48, 72.86], ["M9", 12.48, 160.86], ["M9", 12.48, 166.86], ["M9", 12.48, 172.86],
-    ["M9", 17.48, 160.86], ["M9", 17.48, 166.86], ["M9", 17.48, 172.86], ["M9", 22.48, 160.86],
-    ["M9", 22.48, 166.86], ["M9", 22.48, 172.86], ["M9", 12.48, 260.86], ["M9", 12.48, 266.86],
-    ["M9", 12.48, 272.86], ["M9", 17.48, 260.86], ["M9", 17.48, 266.86], ["M9", 17.48, 272.86],
-    ["M9", 22.48, 260.86], ["M9", 22.48, 266.86], ["M9", 22.48, 272.86], ["M9", 62.48, 10.86],
-    ["M9", 62.48, 16.86], ["M9", 62.48, 22.86], ["M9", 67.48, 10.86], ["M9", 67.48, 16.86],
-    ["M9", 67.48, 22.86], ["M9", 72.48, 10.86], ["M9", 72.48, 16.86], ["M9", 72.48, 22.86],
-    ["M9", 62.48, 110.86], ["M9", 62.48, 116.86], ["M9", 62.48, 122.86], ["M9", 67.48, 110.86],
-    ["M9", 67.48, 116.86], ["M9", 67.48, 122.86], ["M9", 72.48, 110.86], ["M9", 72.48, 116.86],
-    ["M9", 72.48, 122.86], ["M9", 62.48, 210.86], ["M9", 62.48, 216.86], ["M9", 62.48, 222.86],
-    ["M9", 67.48, 210.86], ["M9", 67.48, 216.86], ["M9", 67.48, 222.86], ["M9", 72.48, 210.86],
-    ["M9", 72.48, 216.86], ["M9", 72.48, 222.86], ["M9", 62.48, 310.86], ["M9", 62.48, 316.86],
-    ["M9", 62.48, 322.86], ["M9", 67.48, 310.86], ["M9", 67.48, 316.86], ["M9", 67.48, 322.86],
-    ["M9", 72.48, 310.86], ["M9", 72.48, 316.86], ["M9", 72.48, 322.86], ["M9", 112.48, 60.86],
-    ["M9", 112.48, 66.86], ["M9", 112.48, 72.86], ["M9", 117.48, 60.86], ["M9", 117.48, 66.86],
-    ["M9", 117.48, 72.86], ["M9", 122.48, 60.86], ["M9", 122.48, 66.86], ["M9", 122.48, 72.86],
-    ["M9", 112.48, 160.86], ["M9", 112.48, 166.86], ["M9", 112.48, 172.86], ["M9", 117.48, 160.86],
-    ["M9", 117.48, 166.86], ["M9", 117.48, 172.86], ["M9", 122.48, 160.86], ["M9", 122.48, 166.86],
-    ["M9", 122.48, 172.86], ["M9", 112.48, 260.86], ["M9", 112.48, 266.86], ["M9", 112.48, 272.86],
-    ["M9", 117.48, 260.86], ["M9", 117.48, 266.86], ["M9", 117.48, 272.86], ["M9", 122.48, 260.86],
-    ["M9", 122.48, 266.86], ["M9", 122.48, 272.86], ["M9", 162.48, 10.86], ["M9", 162.48, 16.86],
-    ["M9", 162.48, 22.86], ["M9", 167.48, 10.86], ["M9", 167.48, 16.86], ["M9", 167.48, 22.86],
-    ["M9", 172.48, 10.86], ["M9", 172.48, 16.86], ["M9", 172.48, 22.86], ["M9", 162.48, 110.86],
-    ["M9", 162.48, 116.86], ["M9", 162.48, 122.86], ["M9", 167.48, 110.86], ["M9", 167.48, 116.86],
-    ["M9", 167.48, 122.86], ["M9", 172.48, 110.86], ["M9", 172.48, 116.86], ["M9", 172.48, 122.86],
-    ["M9", 162.48, 210.86], ["M9", 162.48, 216.86], ["M9", 162.48, 222.86], ["M9", 167.48, 210.86],
-    ["M9", 167.48, 216.86], ["M9", 167.48, 222.86], ["M9", 172.48, 210.86], ["M9", 172.48, 216.86],
-    ["M9", 172.48, 222.86], ["M9", 162.48, 310.86], ["M9", 162.48, 316.86], ["M9", 162.48, 322.86],
-    ["M9", 167.48, 310.86], ["M9", 167.48, 316.86], ["M9", 167.48, 322.86], ["M9", 172.48, 310.86],
-    ["M9", 172.48, 316.86], ["M9", 172.48, 322.86], ["M9", 212.48, 60.86], ["M9", 212.48, 66.86],
-    ["M9", 212.48, 72.86], ["M9", 217.48, 60.86], ["M9", 217.48, 66.86], ["M9", 217.48, 72.86],
-    ["M9", 222.48, 60.86], ["M9", 222.48, 66.86], ["M9", 222.48, 72.86], ["M9", 212.48, 160.86],
-    ["M9", 212.48, 166.86], ["M9", 212.48, 172.86], ["M9", 217.48, 160.86], ["M9", 217.48, 166.86],
-    ["M9", 217.48, 172.86], ["M9", 222.48, 160.86], ["M9", 222.48, 166.86], ["M9", 222.48, 172.86],
-    ["M9", 212.48, 260.86], ["M9", 212.48, 266.86], ["M9", 212.48, 272.86], ["M9", 217.48, 260.86],
-    ["M9", 217.48, 266.86], ["M9", 217.48, 272.86], ["M9", 222.48, 260.86], ["M9", 222.48, 266.86],
-    ["M9", 222.48, 272.86], ["M9", 262.48, 10.86], ["M9", 262.48, 16.86], ["M9", 262.48, 22.86],
-    ["M9", 267.48, 10.86], ["M9", 267.48, 16.86], ["M9", 267.48, 22.86], ["M9", 272.48, 10.86],
-    ["M9", 272.48, 16.86], ["M9", 272.48, 22.86], ["M9", 262.48, 110.86], ["M9", 262.48, 116.86],
-    ["M9", 262.48, 122.86], ["M9", 267.48, 110.86], ["M9", 267.48, 116.86], ["M9", 267.48, 122.86],
-    ["M9", 272.48, 110.86], ["M9", 272.48, 116.86], ["M9", 272.48, 122.86], ["M9", 262.48, 210.86],
-    ["M9", 262.48, 216.86], ["M9", 262.48, 222.86], ["M9", 267.48, 210.86], ["M9", 267.48, 216.86],
-    ["M9", 267.48, 222.86], ["M9", 272.48, 210.86], ["M9", 272.48, 216.86], ["M9", 272.48, 222.86],
-    ["M9", 262.48, 310.86], ["M9", 262.48, 316.86], ["M9", 262.48, 322.86], ["M9", 267.48, 310.86],
-    ["M9", 267.48, 316.86], ["M9", 267.48, 322.86], ["M9", 272.48, 310.86], ["M9", 272.48, 316.86],
-    ["M9", 272.48, 322.86], ["M9", 312.48, 60.86], ["M9", 312.48, 66.86], ["M9", 312.48, 72.86],
-    ["M9", 317.48, 60.86], ["M9", 317.48, 66.86], ["M9", 317.48, 72.86], ["M9", 322.48, 60.86],
-    ["M9", 322.48, 66.86], ["M9", 322.48, 72.86], ["M9", 312.48, 160.86], ["M9", 312.48, 166.86],
-    ["M9", 312.48, 172.86], ["M9", 317.48, 160.86], ["M9", 317.48, 166.86], ["M9", 317.48, 172.86],
-    ["M9", 322.48, 160.86], ["M9", 322.48, 166.86], ["M9", 322.48, 172.86], ["M9", 312.48, 260.86],
-    ["M9", 312.48, 266.86], ["M9", 312.48, 272.86], ["M9", 317.48, 260.86], ["M9", 317.48, 266.86],
-    ["M9", 317.48, 272.86], ["M9", 322.48, 260.86], ["M9", 322.48, 266.86], ["M9", 322.48, 272.86],
-    ["M9", 362.48, 10.86], ["M9", 362.48, 16.86], ["M9", 362.48, 22.86], ["M9", 367.48, 10.86],
-    ["M9", 367.48, 16.86], ["M9", 367.48, 22.86], ["M9", 372.48, 10.86], ["M9", 372.48, 16.86],
-    ["M9", 372.48, 22.86], ["M9", 362.48, 110.86], ["M9", 362.48, 116.86], ["M9", 362.48, 122.86],
-    ["M9", 367.48, 110.86], ["M9", 367.48, 116.86], ["M9", 367.48, 122.86], ["M9", 372.48, 110.86],
-    ["M9", 372.48, 116.86], ["M9", 372.48, 122.86], ["M9", 362.48, 210.86], ["M9", 362.48, 216.86],
-    ["M9", 362.48, 222.86], ["M9", 367.48, 210.86], ["M9", 367.48, 216.86], ["M9", 367.48, 222.86],
-    ["M9", 372.48, 210.86], ["M9", 372.48, 216.86], ["M9", 372.48, 222.86], ["M9", 362.48, 310.86],
-    ["M9", 362.48, 316.86], ["M9", 362.48, 322.86], ["M9", 367.48, 310.86], ["M9", 367.48, 316.86],
-    ["M9", 367.48, 322.86], ["M9", 372.48, 310.86], ["M9", 372.48, 316.86], ["M9", 372.48, 322.86],
-    ["M9", 412.48, 60.86], ["M9", 412.48, 66.86], ["M9", 412.48, 72.86], ["M9", 417.48, 60.86],
-    ["M9", 417.48, 66.86], ["M9", 417.48, 72.86], ["M9", 422.48, 60.86], ["M9", 422.48, 66.86],
-    ["M9", 422.48, 72.86], ["M9", 412.48, 160.86], ["M9", 412.48, 166.86], ["M9", 412.48, 172.86],
-    ["M9", 417.48, 160.86], ["M9", 417.48, 166.86], ["M9", 417.48, 172.86], ["M9", 422.48, 160.86],
-    ["M9", 422.48, 166.86], ["M9", 422.48, 172.86], ["M9", 412.48, 260.86], ["M9", 412.48, 266.86],
-    ["M9", 412.48, 272.86], ["M9", 417.48, 260.86], ["M9", 417.48, 266.86], ["M9", 417.48, 272.86],
-    ["M9", 422.48, 260.86], ["M9", 422.48, 266.86], ["M9", 422.48, 272.86], ["M9", 462.48, 10.86],
-    ["M9", 462.48, 16.86], ["M9", 462.48, 22.86], ["M9", 467.48, 10.86], ["M9", 467.48, 16.86],
-    ["M9", 467.48, 22.86], ["M9", 472.48, 10.86], ["M9", 472.48, 16.86], ["M9", 472.48, 22.86],
-    ["M9", 462.48, 110.86], ["M9", 462.48, 116.86], ["M9", 462.48, 122.86], ["M9", 467.48, 110.86],
-    ["M9", 467.48, 116.86], ["M9", 467.48, 122.86], ["M9", 472.48, 110.86], ["M9", 472.48, 116.86],
-    ["M9", 472.48, 122.86], ["M9", 462.48, 210.86], ["M9", 462.48, 216.86], ["M9", 462.48, 222.86],
-    ["M9", 467.48, 210.86], ["M9", 467.48, 216.86], ["M9", 467.48, 222.86], ["M9", 472.48, 210.86],
-    ["M9", 472.48, 216.86], ["M9", 472.48, 222.86], ["M9", 462.48, 310.86], ["M9", 462.48, 316.86],
-    ["M9", 462.48, 322.86], ["M9", 467.48, 310.86], ["M9", 467.48, 316.86], ["M9", 467.48, 322.86],
-    ["M9", 472.48, 310.86], ["M9", 472.48, 316.86], ["M9", 472.48, 322.86], ["M9", 512.48, 60.86],
-    ["M9", 512.48, 66.86], ["M9", 512.48, 72.86], ["M9", 517.48, 60.86], ["M9", 517.48, 66.86],
-    ["M9", 517.48, 72.86], ["M9", 522.48, 60.86], ["M9", 522.48, 66.86], ["M9", 522.48, 72.86],
-    ["M9", 512.48, 160.86], ["M9", 512.48, 166.86], ["M9", 512.48, 172.86], ["M9", 517.48, 160.86],
-    ["M9", 517.48, 166.86], ["M9", 517.48, 172.86], ["M9", 522.48, 160.86], ["M9", 522.48, 166.86],
-    ["M9", 522.48, 172.86], ["M9", 512.48, 260.86], ["M9", 512.48, 266.86], ["M9", 512.48, 272.86],
-    ["M9", 517.48, 260.86], ["M9", 517.48, 266.86], ["M9", 517.48, 272.86], ["M9", 522.48, 260.86],
-    ["M9", 522.48, 266.86], ["M9", 522.48, 272.86], ["M9", 562.48, 10.86], ["M9", 562.48, 16.86],
-    ["M9", 562.48, 22.86], ["M9", 567.48, 10.86], ["M9", 567.48, 16.86], ["M9", 567.48, 22.86],
-    ["M9", 572.48, 10.86], ["M9", 572.48, 16.86], ["M9", 572.48, 22.86], ["M9", 562.48, 110.86],
-    ["M9", 562.48, 116.86], ["M9", 562.48, 122.86], ["M9", 567.48, 110.86], ["M9", 567.48, 116.86],
-    ["M9", 567.48, 122.86], ["M9", 572.48, 110.86], ["M9", 572.48, 116.86], ["M9", 572.48, 122.86],
-    ["M9", 562.48, 210.86], ["M9", 562.48, 216.86], ["M9", 562.48, 222.86], ["M9", 567.48, 210.86],
-    ["M9", 567.48, 216.86], ["M9", 567.48, 222.86], ["M9", 572.48, 210.86], ["M9", 572.48, 216.86],
-    ["M9", 572.48, 222.86], ["M9", 562.48, 310.86], ["M9", 562.48, 316.86], ["M9", 562.48, 322.86],
-    ["M9", 567.48, 310.86], ["M9", 567.48, 316.86], ["M9", 567.48, 322.86], ["M9", 572.48, 310.86],
-    ["M9", 572.48, 316.86], ["M9", 572.48, 322.86], ["M9", 612.48, 60.86], ["M9", 612.48, 66.86],
-    ["M9", 612.48, 72.86], ["M9", 617.48, 60.86], ["M9", 617.48, 66.86], ["M9", 617.48, 72.86],
-    ["M9", 622.48, 60.86], ["M9", 622.48, 66.86], ["M9", 622.48, 72.86], ["M9", 612.48, 160.86],
-    ["M9", 612.48, 166.86], ["M9", 612.48, 172.86], ["M9", 617.48, 160.86], ["M9", 617.48, 166.86],
-    ["M9", 617.48, 172.86], ["M9", 622.48, 160.86], ["M9", 622.48, 166.86], ["M9", 622.48, 172.86],
-    ["M9", 612.48, 260.86], ["M9", 612.48, 266.86], ["M9", 612.48, 272.86], ["M9", 617.48, 260.86],
-    ["M9", 617.48, 266.86], ["M9", 617.48, 272.86], ["M9", 622.48, 260.86], ["M9", 622.48, 266.86],
-    ["M9", 622.48, 272.86],
+    ["M9", 3.84, 56.54], ["M9", 3.84, 62.54], ["M9", 3.84, 68.54], ["M9", 8.84, 56.54],
+    ["M9", 8.84, 62.54], ["M9", 8.84, 68.54], ["M9", 13.84, 56.54], ["M9", 13.84, 62.54],
+    ["M9", 13.84, 68.54], ["M9", 3.84, 156.54], ["M9", 3.84, 162.54], ["M9", 3.84, 168.54],
+    ["M9", 8.84, 156.54], ["M9", 8.84, 162.54], ["M9", 8.84, 168.54], ["M9", 13.84, 156.54],
+    ["M9", 13.84, 162.54], ["M9", 13.84, 168.54], ["M9", 3.84, 256.54], ["M9", 3.84, 262.54],
+    ["M9", 3.84, 268.54], ["M9", 8.84, 256.54], ["M9", 8.84, 262.54], ["M9", 8.84, 268.54],
+    ["M9", 13.84, 256.54], ["M9", 13.84, 262.54], ["M9", 13.84, 268.54], ["M9", 53.84, 6.54],
+    ["M9", 53.84, 12.54], ["M9", 53.84, 18.54], ["M9", 58.84, 6.54], ["M9", 58.84, 12.54],
+    ["M9", 58.84, 18.54], ["M9", 63.84, 6.54], ["M9", 63.84, 12.54], ["M9", 63.84, 18.54],
+    ["M9", 53.84, 106.54], ["M9", 53.84, 112.54], ["M9", 53.84, 118.54], ["M9", 58.84, 106.54],
+    ["M9", 58.84, 112.54], ["M9", 58.84, 118.54], ["M9", 63.84, 106.54], ["M9", 63.84, 112.54],
+    ["M9", 63.84, 118.54], ["M9", 53.84, 206.54], ["M9", 53.84, 212.54], ["M9", 53.84, 218.54],
+    ["M9", 58.84, 206.54], ["M9", 58.84, 212.54], ["M9", 58.84, 218.54], ["M9", 63.84, 206.54],
+    ["M9", 63.84, 212.54], ["M9", 63.84, 218.54], ["M9", 53.84, 306.54], ["M9", 53.84, 312.54],
+    ["M9", 53.84, 318.54], ["M9", 58.84, 306.54], ["M9", 58.84, 312.54], ["M9", 58.84, 318.54],
+    ["M9", 63.84, 306.54], ["M9", 63.84, 312.54], ["M9", 63.84, 318.54], ["M9", 103.84, 56.54],
+    ["M9", 103.84, 62.54], ["M9", 103.84, 68.54], ["M9", 108.84, 56.54], ["M9", 108.84, 62.54],
+    ["M9", 108.84, 68.54], ["M9", 113.84, 56.54], ["M9", 113.84, 62.54], ["M9", 113.84, 68.54],
+    ["M9", 103.84, 156.54], ["M9", 103.84, 162.54], ["M9", 103.84, 168.54], ["M9", 108.84, 156.54],
+    ["M9", 108.84, 162.54], ["M9", 108.84, 168.54], ["M9", 113.84, 156.54], ["M9", 113.84, 162.54],
+    ["M9", 113.84, 168.54], ["M9", 103.84, 256.54], ["M9", 103.84, 262.54], ["M9", 103.84, 268.54],
+    ["M9", 108.84, 256.54], ["M9", 108.84, 262.54], ["M9", 108.84, 268.54], ["M9", 113.84, 256.54],
+    ["M9", 113.84, 262.54], ["M9", 113.84, 268.54], ["M9", 153.84, 6.54], ["M9", 153.84, 12.54],
+    ["M9", 153.84, 18.54], ["M9", 158.84, 6.54], ["M9", 158.84, 12.54], ["M9", 158.84, 18.54],
+    ["M9", 163.84, 6.54], ["M9", 163.84, 12.54], ["M9", 163.84, 18.54], ["M9", 153.84, 106.54],
+    ["M9", 153.84, 112.54], ["M9", 153.84, 118.54], ["M9", 158.84, 106.54], ["M9", 158.84, 112.54],
+    ["M9", 158.84, 118.54], ["M9", 163.84, 106.54], ["M9", 163.84, 112.54], ["M9", 163.84, 118.54],
+    ["M9", 153.84, 206.54], ["M9", 153.84, 212.54], ["M9", 153.84, 218.54], ["M9", 158.84, 206.54],
+    ["M9", 158.84, 212.54], ["M9", 158.84, 218.54], ["M9", 163.84, 206.54], ["M9", 163.84, 212.54],
+    ["M9", 163.84, 218.54], ["M9", 153.84, 306.54], ["M9", 153.84, 312.54], ["M9", 153.84, 318.54],
+    ["M9", 158.84, 306.54], ["M9", 158.84, 312.54], ["M9", 158.84, 318.54], ["M9", 163.84, 306.54],
+    ["M9", 163.84, 312.54], ["M9", 163.84, 318.54], ["M9", 203.84, 56.54], ["M9", 203.84, 62.54],
+    ["M9", 203.84, 68.54], ["M9", 208.84, 56.54], ["M9", 208.84, 62.54], ["M9", 208.84, 68.54],
+    ["M9", 213.84, 56.54], ["M9", 213.84, 62.54], ["M9", 213.84, 68.54], ["M9", 203.84, 156.54],
+    ["M9", 203.84, 162.54], ["M9", 203.84, 168.54], ["M9", 208.84, 156.54], ["M9", 208.84, 162.54],
+    ["M9", 208.84, 168.54], ["M9", 213.84, 156.54], ["M9", 213.84, 162.54], ["M9", 213.84, 168.54],
+    ["M9", 203.84, 256.54], ["M9", 203.84, 262.54], ["M9", 203.84, 268.54], ["M9", 208.84, 256.54],
+    ["M9", 208.84, 262.54], ["M9", 208.84, 268.54], ["M9", 213.84, 256.54], ["M9", 213.84, 262.54],
+    ["M9", 213.84, 268.54], ["M9", 253.84, 6.54], ["M9", 253.84, 12.54], ["M9", 253.84, 18.54],
+    ["M9", 258.84, 6.54], ["M9", 258.84, 12.54], ["M9", 258.84, 18.54], ["M9", 263.84, 6.54],
+    ["M9", 263.84, 12.54], ["M9", 263.84, 18.54], ["M9", 253.84, 106.54], ["M9", 253.84, 112.54],
+    ["M9", 253.84, 118.54], ["M9", 258.84, 106.54], ["M9", 258.84, 112.54], ["M9", 258.84, 118.54],
+    ["M9", 263.84, 106.54], ["M9", 263.84, 112.54], ["M9", 263.84, 118.54], ["M9", 253.84, 206.54],
+    ["M9", 253.84, 212.54], ["M9", 253.84, 218.54], ["M9", 258.84, 206.54], ["M9", 258.84, 212.54],
+    ["M9", 258.84, 218.54], ["M9", 263.84, 206.54], ["M9", 263.84, 212.54], ["M9", 263.84, 218.54],
+    ["M9", 253.84, 306.54], ["M9", 253.84, 312.54], ["M9", 253.84, 318.54], ["M9", 258.84, 306.54],
+    ["M9", 258.84, 312.54], ["M9", 258.84, 318.54], ["M9", 263.84, 306.54], ["M9", 263.84, 312.54],
+    ["M9", 263.84, 318.54], ["M9", 303.84, 56.54], ["M9", 303.84, 62.54], ["M9", 303.84, 68.54],
+    ["M9", 308.84, 56.54], ["M9", 308.84, 62.54], ["M9", 308.84, 68.54], ["M9", 313.84, 56.54],
+    ["M9", 313.84, 62.54], ["M9", 313.84, 68.54], ["M9", 303.84, 156.54], ["M9", 303.84, 162.54],
+    ["M9", 303.84, 168.54], ["M9", 308.84, 156.54], ["M9", 308.84, 162.54], ["M9", 308.84, 168.54],
+    ["M9", 313.84, 156.54], ["M9", 313.84, 162.54], ["M9", 313.84, 168.54], ["M9", 303.84, 256.54],
+    ["M9", 303.84, 262.54], ["M9", 303.84, 268.54], ["M9", 308.84, 256.54], ["M9", 308.84, 262.54],
+    ["M9", 308.84, 268.54], ["M9", 313.84, 256.54], ["M9", 313.84, 262.54], ["M9", 313.84, 268.54],
+    ["M9", 353.84, 6.54], ["M9", 353.84, 12.54], ["M9", 353.84, 18.54], ["M9", 358.84, 6.54],
+    ["M9", 358.84, 12.54], ["M9", 358.84, 18.54], ["M9", 363.84, 6.54], ["M9", 363.84, 12.54],
+    ["M9", 363.84, 18.54], ["M9", 353.84, 106.54], ["M9", 353.84, 112.54], ["M9", 353.84, 118.54],
+    ["M9", 358.84, 106.54], ["M9", 358.84, 112.54], ["M9", 358.84, 118.54], ["M9", 363.84, 106.54],
+    ["M9", 363.84, 112.54], ["M9", 363.84, 118.54], ["M9", 353.84, 206.54], ["M9", 353.84, 212.54],
+    ["M9", 353.84, 218.54], ["M9", 358.84, 206.54], ["M9", 358.84, 212.54], ["M9", 358.84, 218.54],
+    ["M9", 363.84, 206.54], ["M9", 363.84, 212.54], ["M9", 363.84, 218.54], ["M9", 353.84, 306.54],
+    ["M9", 353.84, 312.54], ["M9", 353.84, 318.54], ["M9", 358.84, 306.54], ["M9", 358.84, 312.54],
+    ["M9", 358.84, 318.54], ["M9", 363.84, 306.54], ["M9", 363.84, 312.54], ["M9", 363.84, 318.54],
+    ["M9", 403.84, 56.54], ["M9", 403.84, 62.54], ["M9", 403.84, 68.54], ["M9", 408.84, 56.54],
+    ["M9", 408.84, 62.54], ["M9", 408.84, 68.54], ["M9", 413.84, 56.54], ["M9", 413.84, 62.54],
+    ["M9", 413.84, 68.54], ["M9", 403.84, 156.54], ["M9", 403.84, 162.54], ["M9", 403.84, 168.54],
+    ["M9", 408.84, 156.54], ["M9", 408.84, 162.54], ["M9", 408.84, 168.54], ["M9", 413.84, 156.54],
+    ["M9", 413.84, 162.54], ["M9", 413.84, 168.54], ["M9", 403.84, 256.54], ["M9", 403.84, 262.54],
+    ["M9", 403.84, 268.54], ["M9", 408.84, 256.54], ["M9", 408.84, 262.54], ["M9", 408.84, 268.54],
+    ["M9", 413.84, 256.54], ["M9", 413.84, 262.54], ["M9", 413.84, 268.54], ["M9", 453.84, 6.54],
+    ["M9", 453.84, 12.54], ["M9", 453.84, 18.54], ["M9", 458.84, 6.54], ["M9", 458.84, 12.54],
+    ["M9", 458.84, 18.54], ["M9", 463.84, 6.54], ["M9", 463.84, 12.54], ["M9", 463.84, 18.54],
+    ["M9", 453.84, 106.54], ["M9", 453.84, 112.54], ["M9", 453.84, 118.54], ["M9", 458.84, 106.54],
+    ["M9", 458.84, 112.54], ["M9", 458.84, 118.54], ["M9", 463.84, 106.54], ["M9", 463.84, 112.54],
+    ["M9", 463.84, 118.54], ["M9", 453.84, 206.54], ["M9", 453.84, 212.54], ["M9", 453.84, 218.54],
+    ["M9", 458.84, 206.54], ["M9", 458.84, 212.54], ["M9", 458.84, 218.54], ["M9", 463.84, 206.54],
+    ["M9", 463.84, 212.54], ["M9", 463.84, 218.54], ["M9", 453.84, 306.54], ["M9", 453.84, 312.54],
+    ["M9", 453.84, 318.54], ["M9", 458.84, 306.54], ["M9", 458.84, 312.54], ["M9", 458.84, 318.54],
+    ["M9", 463.84, 306.54], ["M9", 463.84, 312.54], ["M9", 463.84, 318.54], ["M9", 503.84, 56.54],
+    ["M9", 503.84, 62.54], ["M9", 503.84, 68.54], ["M9", 508.84, 56.54], ["M9", 508.84, 62.54],
+    ["M9", 508.84, 68.54], ["M9", 513.84, 56.54], ["M9", 513.84, 62.54], ["M9", 513.84, 68.54],
+    ["M9", 503.84, 156.54], ["M9", 503.84, 162.54], ["M9", 503.84, 168.54], ["M9", 508.84, 156.54],
+    ["M9", 508.84, 162.54], ["M9", 508.84, 168.54], ["M9", 513.84, 156.54], ["M9", 513.84, 162.54],
+    ["M9", 513.84, 168.54], ["M9", 503.84, 256.54], ["M9", 503.84, 262.54], ["M9", 503.84, 268.54],
+    ["M9", 508.84, 256.54], ["M9", 508.84, 262.54], ["M9", 508.84, 268.54], ["M9", 513.84, 256.54],
+    ["M9", 513.84, 262.54], ["M9", 513.84, 268.54], ["M9", 553.84, 6.54], ["M9", 553.84, 12.54],
+    ["M9", 553.84, 18.54], ["M9", 558.84, 6.54], ["M9", 558.84, 12.54], ["M9", 558.84, 18.54],
+    ["M9", 563.84, 6.54], ["M9", 563.84, 12.54], ["M9", 563.84, 18.54], ["M9", 553.84, 106.54],
+    ["M9", 553.84, 112.54], ["M9", 553.84, 118.54], ["M9", 558.84, 106.54], ["M9", 558.84, 112.54],
+    ["M9", 558.84, 118.54], ["M9", 563.84, 106.54], ["M9", 563.84, 112.54], ["M9", 563.84, 118.54],
+    ["M9", 553.84, 206.54], ["M9", 553.84, 212.54], ["M9", 553.84, 218.54], ["M9", 558.84, 206.54],
+    ["M9", 558.84, 212.54], ["M9", 558.84, 218.54], ["M9", 563.84, 206.54], ["M9", 563.84, 212.54],
+    ["M9", 563.84, 218.54], ["M9", 553.84, 306.54], ["M9", 553.84, 312.54], ["M9", 553.84, 318.54],
+    ["M9", 558.84, 306.54], ["M9", 558.84, 312.54], ["M9", 558.84, 318.54], ["M9", 563.84, 306.54],
+    ["M9", 563.84, 312.54], ["M9", 563.84, 318.54], ["M9", 603.84, 56.54], ["M9", 603.84, 62.54],
+    ["M9", 603.84, 68.54], ["M9", 608.84, 56.54], ["M9", 608.84, 62.54], ["M9", 608.84, 68.54],
+    ["M9", 613.84, 56.54], ["M9", 613.84, 62.54], ["M9", 613.84, 68.54], ["M9", 603.84, 156.54],
+    ["M9", 603.84, 162.54], ["M9", 603.84, 168.54], ["M9", 608.84, 156.54], ["M9", 608.84, 162.54],
+    ["M9", 608.84, 168.54], ["M9", 613.84, 156.54], ["M9", 613.84, 162.54], ["M9", 613.84, 168.54],
+    ["M9", 603.84, 256.54], ["M9", 603.84, 262.54], ["M9", 603.84, 268.54], ["M9", 608.84, 256.54],
+    ["M9", 608.84, 262.54], ["M9", 608.84, 268.54], ["M9", 613.84, 256.54], ["M9", 613.84, 262.54],
+    ["M9", 613.84, 268.54],
 ]
