@@ -18,7 +18,7 @@ east, and the register port, TAP and scan ports on the south. The north edge
 has no signal pins. The tables give positions along the edge from the
 south-west corner (y on the west and east edges, x on the south edge), and a
 group's span runs from the centre of its first pin to that of its last. The
-figures come from the route 7 final layout.
+figures come from the route 8 floorplan.
 
 .. list-table:: Pin groups
    :header-rows: 1
@@ -35,31 +35,31 @@ figures come from the route 7 final layout.
      - west
      - M4
      - 67
-     - 125.24 to 132.35
+     - 120.92 to 128.03
    * - Soft output
      - ``soft_*``
      - west
      - M4
      - 83
-     - 125.29 to 132.40
+     - 120.97 to 128.08
    * - Passing bus entry
      - ``pass_in_*``
      - west
      - M4
      - 513
-     - 152.99 to 177.56
+     - 148.67 to 173.24
    * - Passing bus exit
      - ``pass_out_*``
      - east
      - M4
      - 513
-     - 153.61 to 178.19
+     - 149.29 to 173.87
    * - Register port
      - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``
      - south
      - M5
      - 77
-     - 312.83 to 317.48
+     - 307.93 to 312.59
    * - Scan inputs
      - ``scan_in``
      - south
@@ -71,7 +71,7 @@ figures come from the route 7 final layout.
      - south
      - M5
      - 16
-     - 313.02 to 313.74
+     - 308.12 to 312.54
 
 .. list-table:: Clock, reset, TAP and test pins
    :header-rows: 1
@@ -84,47 +84,47 @@ figures come from the route 7 final layout.
    * - ``clk``
      - west
      - M4
-     - 208.48
+     - 204.16
    * - ``rst_n``
      - west
      - M4
-     - 208.43
+     - 204.11
    * - ``reg_clk``
      - south
      - M5
-     - 316.62
+     - 311.77
    * - ``reg_rst_n``
      - south
      - M5
-     - 315.37
+     - 310.62
    * - ``tck``
      - south
      - M5
-     - 144.78
+     - 139.36
    * - ``tms``
      - south
      - M5
-     - 312.92
+     - 311.63
    * - ``tdi``
      - south
      - M5
-     - 144.83
+     - 144.73
    * - ``tdo``
      - south
      - M5
-     - 312.97
+     - 310.19
    * - ``trst_n``
      - south
      - M5
-     - 312.88
+     - 310.24
    * - ``scan_en``
      - south
      - M5
-     - 144.73
+     - 138.40
    * - ``test_mode``
      - south
      - M5
-     - 144.88
+     - 138.49
 
 The 1,296 signal pins are 0.084 um deep and 0.024 um wide, on M4 on the west and
 east edges and on M5 on the south edge. Pins of one group are spread over its
