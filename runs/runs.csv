@@ -46,3 +46,9 @@ top_route7,polar_top,global route,-0.197,-0.200,0.002,0,,163718,"first run stopp
 top_route7,polar_top,detailed route,-0.041,-0.067,-0.019,0,0,163718,"31 iterations in about 3 h at 8 threads, peak 37.5 GB; 512 slew pins listed"
 top_route7,polar_top,sign-off,-0.025,-0.025,-0.021,,0,163718,"full sign-off run without the ECO: ir 1.24%/1.28% and clocks pass (rows removed), drc and lvs clean; 512 slew pins, hold on scan inputs and the collector's output skid"
 top_route7,polar_top,gate level,,,,,,,"scripts/gatelevel.sh on route 7's final netlists: 16 steps pass; idle 6.38%, partial 24.15%, top's own flops gated 97.08%, SLVT 18.67%"
+part_outline1,polar_part,placement,0.032,0,-0.0003,,,9486,54% outline (growth 1.01): core 133.92 um; ideal-clock hold before the tree
+part_outline1,polar_part,clock tree,0.037,0,-0.0015,,,9717,after post-tree repair on placement parasitics
+part_outline1,polar_part,global route,-0.0003,-0.0003,0.010,0,,9727,global-route parasitics
+part_outline1,polar_part,detailed route,-0.010,-0.027,0.0035,0,0,9727,extracted; ECO round 1 router stopped with DRT-1231 in the same session (182 stuck faults on retry)
+part_outline1,polar_part,routed ECO,0.0024,0,0.0097,0,0,9734,two ECO rounds routed in new sessions by scripts/eco_route.sh (round 1: -2.1 ps setup and -3.8 ps hold)
+part_outline1,polar_part,sign-off,0.0024,0,0.0097,0,0,9734,SIGNOFF PASS with the die-area goal (18,517.8 um2); commit ceda5f5; runs/part_outline1.rst

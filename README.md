@@ -8,22 +8,23 @@ The top, `polar_top`, holds the frame dispatcher, the result collector, the regi
 the IEEE 1149.1 TAP with an IEEE 1687 network into every partition's memory BIST, and a
 512-bit passing bus from the detector to the channel estimator.
 
-![Placed partition](runs/part_run3.png)
+![Routed partition](runs/part_outline1.png)
 
 ![Routed top](runs/top_route7.png)
 
-The partition placed in run 3 (138 um square): path memories and channel buffers in two
-columns along the west and east edges, the partial-sum memory at the north centre and the
-codeword memory at the south centre, with the datapath between them.
+The partition routed at its 54% outline (136.08 um square, run part_outline1): path
+memories and channel buffers in two columns along the west and east edges, the partial-sum
+memory at the north centre and the codeword memory at the south centre, with the datapath
+between them.
 
 **The partition is signed off; the top is not.** `signoff run signoff/polar_part.toml`
-ends in SIGNOFF PASS on the routed partition after its scripted ECO (28 checks pass,
-figures in runs/signoff.csv, commit 649959f). The top has a planned clock (a trunk
-along the margins, taps with local trees, every branch within 12 ps of one target).
-Routes 3 and 6 were routed and had full `signoff run`s on the RTL before commit 5750009
-(runs/top_route3.rst, runs/top_route6.rst). Route 6 ended in SIGNOFF FAIL with 23 checks
-passing; it left IR drop (6.70% against 1.8%), hold at the bus input, slew on the 150 um
-bus legs, clock-pin slew on 12 registers and the scan-output budgets open.
+ends in SIGNOFF PASS on the partition at its 54% outline, die-area goal included (28 checks
+pass, figures in runs/signoff.csv, commit ceda5f5, runs/part_outline1.rst). The top has a
+planned clock (a trunk along the margins, taps with local trees, every branch within 12 ps
+of one target). Routes 3 and 6 were routed and had full `signoff run`s on the RTL before
+commit 5750009 (runs/top_route3.rst, runs/top_route6.rst). Route 6 ended in SIGNOFF FAIL
+with 23 checks passing; it left IR drop (6.70% against 1.8%), hold at the bus input, slew
+on the 150 um bus legs, clock-pin slew on 12 registers and the scan-output budgets open.
 
 Route 7 takes the top RTL of commit 5750009, which gates the row slices' handshake, the
 dispatcher, the collector, the order FIFO and the settings registers (97.08% of the
@@ -46,7 +47,7 @@ The RTL is frozen: later changes need a reason from a report, a review or a fail
 | Partition cells | estimate 24,000, ceiling 48,000 | 50,171 after flow synthesis (45,555 without buffers and ties) | runs/part_run3.rst |
 | Top cells | estimate 12,000, ceiling 24,000 | 21,312 synthesised (sign-off size check passes); 36,385 in the routed top without taps, with the clock plan, hold and repair buffers | sign-off trial on the routed top, runs/top_route2.rst |
 | Partition setup, slow corner, placed | WNS >= -0.059 ns (placement target) | +0.033 ns (ideal clocks, estimate) | runs/part_run4.rst, repeated from a clean clone (part_run6) |
-| Partition setup and hold, routed, every mode and corner | 0 ns | setup +0.011 ns at SS, hold +0.010 ns at FF (SRAM typical view, estimate) | `signoff run signoff/polar_part.toml --record` (SIGNOFF PASS), runs/signoff.csv, commit 649959f |
+| Partition setup and hold, routed, every mode and corner | 0 ns | setup +0.002 ns at SS, hold +0.010 ns at FF at the 54% outline (SRAM typical view, estimate) | `signoff run signoff/polar_part.toml --record` (SIGNOFF PASS), runs/signoff.csv, commit ceda5f5 |
 | Partition flat timing in sta, every mode and corner | 0 ns | setup +11.3 ps, hold +9.6 ps (estimate) | `make flat-timing-part`, runs/checks_final1.rst |
 | Top setup and hold | 0 ns | route 7 without its ECO, full sign-off run: setup -0.025 ns at SS on 1 endpoint, hold -0.008 ns at SS on 2 and -0.012 ns at FF on 8 (scan paths), -0.021 ns at SS in shift on 4 (estimate, open) | `signoff run signoff/polar_top.toml --record`, runs/top_route7.rst, commit f8a25fc |
 | Top flat timing in sta | 0 ns | final top from route 7 (no ECO): func setup -20.6 ps and hold -7.8 ps at SS, hold -11.7 ps at FF; shift met at every corner (hold +13.9 ps at FF) (estimate, open) | `scripts/flat_timing.sh --level top`, runs/top_route7.rst |
@@ -58,7 +59,7 @@ The RTL is frozen: later changes need a reason from a report, a review or a fail
 | Static IR drop | partition share 0.6%, die 1.8% | 0.39% (partition alone, macro power weighted by its own workload, estimate); top route 7, full load with the bus toggling: 1.24% on VDD, 1.28% on VSS (estimate) | runs/part_route1.rst, runs/top_route7.rst |
 | Top signal slew | 320 ps (library limit) | 512 pins over at SS on route 7, 396 ps worst (route 6: 892, 519 ps), left to the ECO (open) | sign-off electrical check, runs/top_route7.rst |
 | Top clock-pin slew | 60 ps | met on route 7 (the clocks check passes; route 6: 88.3 ps at TT on 12 registers) | sign-off clocks check, runs/top_route7.rst |
-| Partition outline | near square at 54% | 138.24 um square, 49.4% before the clock tree | runs/part_run4.rst |
+| Partition outline | near square at 54% (die 17,700 to 18,600 um2) | 136.08 um square, 18,517.8 um2, 53.9% after routing (goal met) | sign-off goals check, runs/part_outline1.rst, commit ceda5f5 |
 | DRC, LVS, routing | clean | partition clean in the sign-off run; top route 6 DRC (436 of 2,176 windows) and LVS clean; top route 7 detail-routed to zero violations, DRC (436 of 2,176 windows) and LVS clean in its full sign-off run | runs/signoff.csv, runs/top_route6.rst, runs/top_route7.rst, commit f8a25fc |
 | Mutants | 85% of 30, 70% of 20 | partition 26/30 and 18/20; top 26/30 and 16/20, the other survivors shown invisible at the ports | `signoff run ... --only mutants`, runs/mutants_top.rst |
 | Coverage | 90% lines and branches | 99.3% lines at both levels | `signoff run ... --only coverage` |
