@@ -35,6 +35,14 @@ routed to zero violations with hold at -19.2 ps and 512 slew pins on its extract
 parasitics (runs/top_route7.rst), and had a full `signoff run` without its ECO, whose
 results are in the table below. The open items are in `signoff/pending`.
 
+Route 8 rebuilds the top around the partition at its 54% outline, which brings the die to
+616.68 x 325.08 um (200,470 um2, within the goal). It takes the frames-out counter's pending
+bit (commit 1a606a6), a clock plan whose delay is shared along the trunk (6,450 hold buffers
+at the tree against route 7's 8,191), x4 stage-2 flops on the spine legs and a 20% slew
+margin at global route. It reached global route with no overflow, setup +45.4 ps, hold met
+with its 15 ps margin and no slew pin over the limit (runs/top_route8.rst); its detailed
+route, ECO and sign-off run are still to come.
+
 The RTL is frozen: later changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
@@ -60,6 +68,7 @@ The RTL is frozen: later changes need a reason from a report, a review or a fail
 | Top signal slew | 320 ps (library limit) | 512 pins over at SS on route 7, 396 ps worst (route 6: 892, 519 ps), left to the ECO (open) | sign-off electrical check, runs/top_route7.rst |
 | Top clock-pin slew | 60 ps | met on route 7 (the clocks check passes; route 6: 88.3 ps at TT on 12 registers) | sign-off clocks check, runs/top_route7.rst |
 | Partition outline | near square at 54% (die 17,700 to 18,600 um2) | 136.08 um square, 18,517.8 um2, 53.9% after routing (goal met) | sign-off goals check, runs/part_outline1.rst, commit ceda5f5 |
+| Top outline | two rows of four, channels and spine 12 um (die at most 202,000 um2) | route 8 floorplan 616.68 x 325.08 um, 200,470 um2, 12 um channels and spine (open until route 8 is signed off; route 7: 211,565 um2) | `make bump-sources` and floorplan log of route 8, runs/top_route8.rst |
 | DRC, LVS, routing | clean | partition clean in the sign-off run; top route 6 DRC (436 of 2,176 windows) and LVS clean; top route 7 detail-routed to zero violations, DRC (436 of 2,176 windows) and LVS clean in its full sign-off run | runs/signoff.csv, runs/top_route6.rst, runs/top_route7.rst, commit f8a25fc |
 | Mutants | 85% of 30, 70% of 20 | partition 26/30 and 18/20; top 26/30 and 16/20, the other survivors shown invisible at the ports | `signoff run ... --only mutants`, runs/mutants_top.rst |
 | Coverage | 90% lines and branches | 99.3% lines at both levels | `signoff run ... --only coverage` |
