@@ -114,6 +114,32 @@ overflow                                                 0             0
 wire length                                              818,010 um    786,471 um
 ===========================  ============  ============  ============  ============
 
+The tree stage's hold buffers of route 8, sorted by the path each serves as for
+route 7 (a buffer counts for the first class that its source or loads fall in):
+
+=================  ========  ========
+Class              Route 7   Route 8
+=================  ========  ========
+scan shift         6,295     4,451
+passing bus        746       698
+streams            419       241
+register port      129       86
+partition          31        305
+other              201       636
+all                7,821     6,417
+=================  ========  ========
+
+The counts are the hold cells left in each tree-stage database (the logs report 8,191 and 6,450 inserted). Scan paths are still the largest class. They now run between neighbours under
+one tap, a QN pin straight into the next flop's SI, whose clock paths part only
+below the tap, in the local tree or a gate branch padded on its own, so that the
+8 ps hold uncertainty, the library hold time and the late derate on the last
+stages outweigh a clock-to-QN of about 30 ps at FF. Stitching each chain in the
+order of the clock tree's leaves would take most of them away; it has not been
+tried. The partition class grew because the partitions' gates now hang on a
+trunk of their own, whose delay the row slices next to them do not share. The
+"other" class is mostly buffers behind spine repeaters and placement buffers,
+whose loads the classification does not follow.
+
 Route 7's global-route setup figure was ``scan_in[14]`` under the flow's
 core-speed scan budget, which the route 8 chains no longer miss; the next
 worst endpoint of route 7 had +15.7 ps. The slew count at global route is
