@@ -8,7 +8,8 @@ four-state reset run of the top. DR12 is the hazard that registering every
 partition port on both sides brought in. DR13 and DR14 are the changes to the
 spine and the top grid that route 6's sign-off run called for. Each of DR12 to
 DR14 had a reading of its own by a reader who had no part in the change and
-got the requirements, the plan and the change.
+got the requirements, the plan and the change. DR15 to DR19 are findings from a
+reading of the design as it stood after route 7's sign-off run.
 The plan was changed as stated in each row. The last two columns name the test
 or run that covers the fix, with its bench run names as in
 ``designs/polar_part.json`` and ``designs/polar_top.json``, and what it gave.
@@ -225,6 +226,64 @@ mutant scores are given in the specification (Verification).
      - On route 6's layout 3.72% on VDD and 4.32% on VSS, all under the bus
        cells, with the partition pins at 1.5% to 1.75%; route 7 in
        runs/top_route7.rst.
+   * - DR15
+     - An input port reaching a clock gate's enable: ``soft_tready`` through the
+       collector's ``frame_sent`` to the frames-out counter's gate, which is
+       clocked about 200 ps before the registers' mean arrival that the 470 ps
+       budget counts from. Route 7 missed setup there by 24.9 ps at SS.
+     - medium
+     - A pending flop registers ``frame_sent`` and enables the gate a cycle
+       later; a read adds the pending bit, so the register reads as before
+       (specification, Clock gating).
+     - ``tests/formal/frames_out``: every output of the new module equals the
+       old one from reset (abc pdr), with covers of a read in the cycle of a
+       sent frame and of the 32-bit wrap.
+     - Proof passes; the check fails on a version that reads the count without
+       the pending bit. Sign-off timing of route 8 is still to come.
+   * - DR16
+     - Hold buffers at the top's tree: route 7 added 8,191 on about 21,000
+       synthesised cells, 6,295 of them on scan paths between taps whose clock
+       paths shared only the root, each tap with up to 580 ps of delay buffers
+       of its own, against which the 5% derate counts.
+     - medium
+     - The partitions' gates on a trunk of their own, the top's taps behind one
+       root, and the delay that every tap below a trunk point needs put in front
+       of that point (specification, Top floorplan; runs/top_route8.rst).
+     - Tree stage on route 7's placement with each plan, then route 8.
+     - 8,299 against 6,379 hold buffers on route 7's placement; route 8's tree
+       6,450, of them 4,451 on scan paths between neighbours under one tap.
+   * - DR17
+     - Slew misses that appear only after extraction: route 7 had 22 pins over
+       at global route and 512 at sign-off, 421 of them stage 2's SDFHx1 flops
+       driving 80 to 90 um spine legs (scan flops are on the resizer's
+       don't-use list) and the rest row-slice and scan-enable nets at 1.23 to
+       1.29 times their estimate.
+     - medium
+     - Stage-2 flops on spine legs over 50 um take the SDFHx4 size at global
+       route, and repair_design runs there with a 20% slew margin.
+     - Route 8's global route, then its extracted parasitics.
+     - No pin over the limit at global route; the extracted figure is still to
+       come.
+   * - DR18
+     - The dispatcher's clock gates were shown equal to the ungated dispatcher
+       by a bounded check of 16 cycles only.
+     - low
+     - None needed in the design.
+     - ``tests/formal/dispatcher_gating``: k-induction on z3 over both versions
+       from any common state, every output and register equal.
+     - Proof passes, unbounded; it fails within its first cycles when the
+       credit gate loses its ``buffer_release`` term.
+   * - DR19
+     - A push and a pop of the order FIFO in one cycle, which must leave its
+       count unchanged (``order_fifo.sv``, the else branch at line 43), is not
+       reached by any top bench run.
+     - low
+     - None needed in the design.
+     - Top unit bench run ``push_pop``: 400 short frames, a 30% source gap and
+       a sink ready 60% of the time, with the FIFO count checked every cycle.
+     - Passes and meets the case 15 times; with the branch changed it fails.
+       Sign-off coverage counts only the top bench, so the line stays in its
+       uncovered list (99.2% of lines).
 
 The review did not check the passing-bus leg timing or the power ratios in
 figures, for lack of cell data. The legs were first timed in top run 1, which
