@@ -95,7 +95,8 @@ The test command is `make ci` (also what `.ci/run` calls). It runs, in parallel:
   unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply, then `scripts/check_floorplan.tcl` and `signoff run --early` on both
   levels;
-- the model's self-checks, the unit benches, the four-state reset runs and
+- the model's self-checks, the unit benches, the four-state reset runs, the two
+  equivalence proofs of the top's clock gating (`tests/formal/`) and
   `scripts/check_failures.sh`, which shows each own check failing on its bad input.
 
 It ends with one `N passed, N failed` line. From a clean clone of commit 11cfe81 with an empty HOME, `.ci/run` passed all 14 steps in 30 minutes on 15 cores.
@@ -107,10 +108,17 @@ and `make flat-timing` (flat timing in sta), `make gatelevel-part` and `make gat
 (scan shift, BIST through the TAP, power ratios, clock gating and Vt mix on the final
 netlists), and `make signoff`, which runs all of these from the sources. Stages rerun when
 the content of their inputs or recipe changes (`scripts/content_stamps.py`, stamps under
-`build/stamps/`), not when only file dates do. `make signoff` takes the top through its scripted
-ECO (`make eco-top`), whose detailed route has stopped with DRT-1231 on routes 3 and 6;
-`TOP_FINAL_SOURCE=5_route` skips it, as both full sign-off runs of the top did. Top global
-routing (`5_1_global_route.odb`) and detailed routing are separate stages.
+`build/stamps/`), not when only file dates do. `make signoff` takes both levels through their scripted ECOs: the partition's in two
+rounds, the second on the first round's extracted wires, and the top's in one. Each ECO
+saves its repair with new guides as a stage of its own (`5_2_eco_repair.odb`), and
+`scripts/eco_route.sh` runs its detailed route, starting a new session with the nets of a
+pin unrouted whenever the router stops with DRT-1231. Top global routing
+(`5_1_global_route.odb`) and detailed routing are separate stages, and top detailed routing
+runs on `ROUTE_CORES` (12) threads. `make handoff` writes GDS, LEF, Liberty at SS, TT and
+FF, netlist, SPEF and one SDC per mode for both levels under `build/handoff/` and reads
+them back (`scripts/check_handoff.py`). `make power-reports` writes the idle, partial-load
+and full-load power reports of the final top with its partitions, with the macro power
+estimates weighted by enable duty and the SRAM enable check (`tb/sram_enable_check.sv`).
 
 The model's tools are `python3 model/gen_cases.py` (regenerates `tests/cases/`) and
 `python3 model/schedule.py` (cycle schedule and port-cycle report).
