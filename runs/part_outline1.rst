@@ -73,6 +73,10 @@ power (TT, estimate)       32.65 mW            32.72 mW
 IR drop, VDD / VSS         0.39% (estimate)    0.28% / 0.31% (estimate)
 =========================  ==================  ==================
 
+``make flat-timing-part`` (commit bcc6679) timed the partition flat in sta in
+all nine mode and corner sessions, and every one passed: setup +2.4 ps at SS in
+func and mbist, hold +9.7 ps at FF, shift setup over 5 ns.
+
 The hold slack keeps more than the 4 to 6 ps by which flat timing at the top
 found hold inside a partition worse than the partition alone. The setup margin
 is small, and the top's flat timing must show it unchanged. DRC ran on 40 of

@@ -56,7 +56,7 @@ The RTL is frozen: later changes need a reason from a report, a review or a fail
 | Top cells | estimate 12,000, ceiling 24,000 | 21,312 synthesised (sign-off size check passes); 36,385 in the routed top without taps, with the clock plan, hold and repair buffers | sign-off trial on the routed top, runs/top_route2.rst |
 | Partition setup, slow corner, placed | WNS >= -0.059 ns (placement target) | +0.033 ns (ideal clocks, estimate) | runs/part_run4.rst, repeated from a clean clone (part_run6) |
 | Partition setup and hold, routed, every mode and corner | 0 ns | setup +0.002 ns at SS, hold +0.010 ns at FF at the 54% outline (SRAM typical view, estimate) | `signoff run signoff/polar_part.toml --record` (SIGNOFF PASS), runs/signoff.csv, commit ceda5f5 |
-| Partition flat timing in sta, every mode and corner | 0 ns | setup +11.3 ps, hold +9.6 ps (estimate) | `make flat-timing-part`, runs/checks_final1.rst |
+| Partition flat timing in sta, every mode and corner | 0 ns | setup +2.4 ps, hold +9.7 ps at the 54% outline, all nine mode and corner sessions pass (estimate) | `make flat-timing-part` on the partition of runs/part_outline1.rst, commit bcc6679 |
 | Top setup and hold | 0 ns | route 7 without its ECO, full sign-off run: setup -0.025 ns at SS on 1 endpoint, hold -0.008 ns at SS on 2 and -0.012 ns at FF on 8 (scan paths), -0.021 ns at SS in shift on 4 (estimate, open) | `signoff run signoff/polar_top.toml --record`, runs/top_route7.rst, commit f8a25fc |
 | Top flat timing in sta | 0 ns | final top from route 7 (no ECO): func setup -20.6 ps and hold -7.8 ps at SS, hold -11.7 ps at FF; shift met at every corner (hold +13.9 ps at FF) (estimate, open) | `scripts/flat_timing.sh --level top`, runs/top_route7.rst |
 | SLVT share | at most 28% of cells | 19.58% (final partition), 18.67% (routed top of route 7 with partitions), 9.61% of the top's own cells | `scripts/vt_mix.py` in `scripts/gatelevel.sh` on route 7's final netlists |
