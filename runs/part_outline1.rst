@@ -77,6 +77,12 @@ IR drop, VDD / VSS         0.39% (estimate)    0.28% / 0.31% (estimate)
 all nine mode and corner sessions, and every one passed: setup +2.4 ps at SS in
 func and mbist, hold +9.7 ps at FF, shift setup over 5 ns.
 
+``bash scripts/gatelevel.sh --threads 2`` on the final netlist passed all five
+steps: the four chains (947, 947, 947 and 945 flops) shift without a
+mismatch, the BIST passes and reports path memory 2 when its model is faulty
+(diagnosis bit 2), 98.95% of flops are behind clock gates and SLVT is 19.72%
+of cells.
+
 The hold slack keeps more than the 4 to 6 ps by which flat timing at the top
 found hold inside a partition worse than the partition alone. The setup margin
 is small, and the top's flat timing must show it unchanged. DRC ran on 40 of
