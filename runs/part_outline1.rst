@@ -83,6 +83,13 @@ mismatch, the BIST passes and reports path memory 2 when its model is faulty
 (diagnosis bit 2), 98.95% of flops are behind clock gates and SLVT is 19.72%
 of cells.
 
+``make build/handoff/polar_part/polar_part.lef`` then wrote the partition's
+hand-off views from this database, and ``scripts/check_handoff.py`` read them
+back and passed: 157 signal pins agree in the LEF, the netlist and each
+Liberty, every Liberty times one input and one output path in sta, clock to
+``bist_clock_request`` is 201.0, 140.4 and 106.0 ps at SS, TT and FF, and the
+three mode SDCs read alone with their two clocks.
+
 The hold slack keeps more than the 4 to 6 ps by which flat timing at the top
 found hold inside a partition worse than the partition alone. The setup margin
 is small, and the top's flat timing must show it unchanged. DRC ran on 40 of
