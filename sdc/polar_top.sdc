@@ -40,7 +40,10 @@ set_output_delay {*}$core_outside -max 590 [get_ports {pass_out_data[*] pass_out
 set_output_delay {*}$core_outside -min 0 [get_ports {pass_out_data[*] pass_out_valid}]
 
 # scan outputs, idle outside shift
-set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
+# The budget is zero. The reference register's clock lies within a
+# picosecond of the mean arrival, so 1 ps keeps the maximum at or above
+# zero against the mean.
+set_output_delay {*}$core_outside -max 1 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # register port
