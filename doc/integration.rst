@@ -595,10 +595,12 @@ and the close returns the path to eight bits. Fail flags and diagnosis read 0
 unless done is 1.
 
 The table follows from the RTL of the TAP and the segment. The top bench's
-``tap_bist`` run makes the same scans, each led by eight extra signature bits
-that check the path length, and passes on route 7's final netlists. A second
-run there with a faulty partial-sum memory in partition 5 reports diagnosis
-bit 10.
+``tap_bist`` run makes the same scans and measures the path length in TCK
+cycles with a marker bit: 8 with every SIB closed, 17 with one partition's SIB
+open and 29 with its nested SIB as well. On route 7's final netlists each
+partition's BIST passed reached alone through its own SIB, and all eight
+together (paths of 80 and 176), and a run with a faulty partial-sum memory in
+partition 3 reported that partition and diagnosis bit 10 (runs/checks_route7.rst).
 
 
 Known limitations

@@ -61,7 +61,7 @@ The RTL is frozen: later changes need a reason from a report, a review or a fail
 | Top flat timing in sta | 0 ns | final top from route 7 (no ECO): func setup -20.6 ps and hold -7.8 ps at SS, hold -11.7 ps at FF; shift met at every corner (hold +13.9 ps at FF) (estimate, open) | `scripts/flat_timing.sh --level top`, runs/top_route7.rst |
 | SLVT share | at most 28% of cells | 19.58% (final partition), 18.67% (routed top of route 7 with partitions), 9.61% of the top's own cells | `scripts/vt_mix.py` in `scripts/gatelevel.sh` on route 7's final netlists |
 | Clock-gated flops | at least 95% | 98.95% (final partition), 98.84% (routed top of route 7 with partitions), 97.08% of the top's own flops (route 6: 93.00%) | `scripts/clock_gating.py` in `scripts/gatelevel.sh` on route 7's final netlists |
-| Scan shift and BIST through the TAP, final netlists | every chain; BIST passes, fails on a faulty macro | 16 top chains (3,542 cycles, no mismatch) and 4 partition chains shift unchanged; BIST passes and reports the faulty macro of partition 5 | `scripts/gatelevel.sh` on route 7's final netlists, runs/top_route7.rst |
+| Scan shift and BIST through the TAP, final netlists | every chain; BIST passes, fails on a faulty macro | 16 top chains (3,542 cycles, no mismatch) and 4 partition chains shift unchanged; each partition's BIST passes reached alone through its own SIB (path 17 and 29 TCK cycles against 8 closed), and all eight together; a faulty sum memory in partition 3 is named | `scripts/gatelevel.sh` on route 7's final netlists, runs/top_route7.rst and runs/checks_route7.rst (commit 3a87542) |
 | Idle power | at most 15% of full load | 6.38% (routed top of route 7 with partitions and both SPEFs, TT, standard cells, estimate) | `scripts/power_ratios.py` in `scripts/gatelevel.sh` on route 7's final netlists |
 | Partial-load power | at most 40% of full load | 24.15% (same run, estimate) | `scripts/power_ratios.py` in `scripts/gatelevel.sh` on route 7's final netlists |
 | Static IR drop | partition share 0.6%, die 1.8% | 0.39% (partition alone, macro power weighted by its own workload, estimate); top route 7, full load with the bus toggling: 1.24% on VDD, 1.28% on VSS (estimate) | runs/part_route1.rst, runs/top_route7.rst |
