@@ -145,3 +145,6 @@ core-speed scan budget, which the route 8 chains no longer miss; the next
 worst endpoint of route 7 had +15.7 ps. The slew count at global route is
 judged with the 20% margin. With no overflow and every figure met, detailed
 routing was started on 12 threads.
+
+The picture of route 8 at global route is ``runs/top_route8.png`` (partitions
+in blue, standard cells in grey, M7 straps in orange).
