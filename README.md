@@ -10,8 +10,6 @@ the IEEE 1149.1 TAP with an IEEE 1687 network into every partition's memory BIST
 
 ![Routed partition](runs/part_outline1.png)
 
-![Routed top](runs/top_route7.png)
-
 The partition routed at its 54% outline (136.08 um square, run part_outline1): path
 memories and channel buffers in two columns along the west and east edges, the partial-sum
 memory at the north centre and the codeword memory at the south centre, with the datapath
@@ -19,21 +17,11 @@ between them.
 
 **The partition is signed off; the top is not.** `signoff run signoff/polar_part.toml`
 ends in SIGNOFF PASS on the partition at its 54% outline, die-area goal included (28 checks
-pass, figures in runs/signoff.csv, commit ceda5f5, runs/part_outline1.rst). The top has a
-planned clock (a trunk along the margins, taps with local trees, every branch within 12 ps
-of one target). Routes 3 and 6 were routed and had full `signoff run`s on the RTL before
-commit 5750009 (runs/top_route3.rst, runs/top_route6.rst). Route 6 ended in SIGNOFF FAIL
-with 23 checks passing; it left IR drop (6.70% against 1.8%), hold at the bus input, slew
-on the 150 um bus legs, clock-pin slew on 12 registers and the scan-output budgets open.
-
-Route 7 takes the top RTL of commit 5750009, which gates the row slices' handshake, the
-dispatcher, the collector, the order FIFO and the settings registers (97.08% of the
-top's own flops on synthesis, from 93.00%). Its floorplan has a repeater island halfway
-along each bus leg, a grid of 1.5 um M8 and M9 fingers with M7 straps every 5.4 um, and
-bumps centred on the die (commit 2862865, DR13 and DR14 in doc/design_review.rst). It
-routed to zero violations with hold at -19.2 ps and 512 slew pins on its extracted
-parasitics (runs/top_route7.rst), and had a full `signoff run` without its ECO, whose
-results are in the table below. The open items are in `signoff/pending`.
+pass, figures in runs/signoff.csv, commit ceda5f5, runs/part_outline1.rst). The top's latest
+full `signoff run` is route 7's, on a die sized for the earlier 140.40 um partition
+(SIGNOFF FAIL with 24 checks passing, commit f8a25fc, runs/top_route7.rst). It left setup,
+hold, slew and the scan-output budgets open, and its figures are in the table below. The
+open items are in `signoff/pending`.
 
 Route 8 rebuilds the top around the partition at its 54% outline, which brings the die to
 616.68 x 325.08 um (200,470 um2, within the goal). It takes the frames-out counter's pending
@@ -44,6 +32,8 @@ with its 15 ps margin and no slew pin over the limit (runs/top_route8.rst); its 
 route, ECO and sign-off run are still to come.
 
 The RTL is frozen: later changes need a reason from a report, a review or a failing test.
+The one change since the freeze is the frames-out counter's pending bit (commit 1a606a6),
+for route 7's setup miss from `soft_tready` into that counter's clock-gate enable.
 
 ## Targets and results
 
