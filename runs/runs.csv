@@ -56,3 +56,4 @@ top_cts_plan,polar_top,clock tree,0.037,0.0,0.010,,,,"route 7's placement with t
 top_route8,polar_top,placement,,,-0.032,,,152859,"54% partition outline, die 616.68 x 325.08 um; 1,337 spine repeaters; 16 chains of 447 top flops (81 in chain 15)"
 top_route8,polar_top,clock tree,0.067,0.0,-0.002,,,153681,"shared trunk delay, target 732.7 ps at SS; 6,450 hold buffers (scan 4,451); no slew pin over"
 top_route8,polar_top,global route,0.045,0.0,0.013,0,,153977,"18 extra rounds, 786,471 um; 2,695 spine drivers sized (SDFHx4 stage-2 flops), 102 landing and 2,090 hold buffers; no slew pin over with a 20% margin"
+top_route8,polar_top,detailed route,,,,0,55,153977,"12 threads: 55 faults after 8 passes in 1 h 18 min (route 7: 79 after 1 h 52 min at 8); killed by the kernel at 49 GB in the first stubborn-tiles pass; ROUTE_CORES back to 8"

@@ -68,7 +68,8 @@ Other changes
 - The ECO is two stages, repair with new guides (``5_2_eco_repair.odb``) and
   detailed route (``flow/top/eco_route.tcl``), which reroutes the nets of a
   pin that stops the router and restarts from the saved guides.
-- Detailed routing runs on 12 threads (route 7's router held about 17 GB at 8).
+- Detailed routing was given 12 threads (route 7's router held about 17 GB at 8
+  in its first passes).
 
 Runs
 ----
@@ -148,3 +149,40 @@ routing was started on 12 threads.
 
 The picture of route 8 at global route is ``runs/top_route8.png`` (partitions
 in blue, standard cells in grey, M7 straps in orange).
+
+Detailed routing
+----------------
+
+The router went down faster than route 7's and then stopped at 55 faults, and
+the kernel killed it in its first stubborn-tiles pass:
+
+==========  ==============  ==============  ===========
+Pass        Route 7 faults  Route 8 faults  Route 8 time
+==========  ==============  ==============  ===========
+0           22,192          19,837          19 min
+1           5,656           4,834           22 min
+2           5,247           4,221           16 min
+3           681             389             10 min
+4           202             69              7 min
+5           136             55              1.4 min
+6           101             55              1.0 min
+7           79              55              0.9 min
+8           60 (guides)     killed          over 14 min
+==========  ==============  ==============  ===========
+
+::
+
+   Completing 40% with 55 violations.
+   elapsed time = 00:13:48, memory = 43856.40 (MB).
+   Out of memory: Killed process 27531 (openroad.bin) total-vm:49895268kB, anon-rss:48975676kB
+
+Through pass 7 the router held 14.6 to 16.4 GB. The stubborn-tiles pass grew
+from there to 26, 35 and 44 GB within 14 minutes, against the machine's 48 GB,
+and nothing else of size ran beside it. Route 7, at 8 threads, peaked at
+37.5 GB in the same kind of pass, so the memory of those passes grows with the
+thread count. Detailed routing now runs on 8 threads (``ROUTE_CORES`` in the
+Makefile). The first eight passes took 1 h 20 min at 12 threads, where route
+7 needed about 1 h 50 min at 8 for the same passes, so the next run on 8
+threads should take about 3 h again. No detailed route, ECO or sign-off run of
+route 8 exists yet, so the extracted slew and hold of the changes above are
+still unmeasured.

@@ -28,8 +28,10 @@ Route 8 rebuilds the top around the partition at its 54% outline, which brings t
 bit (commit 1a606a6), a clock plan whose delay is shared along the trunk (6,450 hold buffers
 at the tree against route 7's 8,191), x4 stage-2 flops on the spine legs and a 20% slew
 margin at global route. It reached global route with no overflow, setup +45.4 ps, hold met
-with its 15 ps margin and no slew pin over the limit (runs/top_route8.rst); its detailed
-route, ECO and sign-off run are still to come.
+with its 15 ps margin and no slew pin over the limit (runs/top_route8.rst). Its detailed
+route, on 12 threads, was down to 55 faults after eight passes when the kernel killed it for
+memory (49 GB) in its first stubborn-tiles pass; it runs again on 8 threads. No detailed
+route, ECO or sign-off run of route 8 exists yet.
 
 The RTL is frozen: later changes need a reason from a report, a review or a failing test.
 The one change since the freeze is the frames-out counter's pending bit (commit 1a606a6),
