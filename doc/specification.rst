@@ -968,10 +968,11 @@ of rows nearest its middle, until no leg is longer than about 75 um; the
 placement stage stops if one is still longer than 100 um. A leg's 513
 repeaters fill about half of an island's 35 rows.
 
-The outline below and the bus legs use the plan's partition side of 123 um.
-Every micron added to the partition side adds four to the die width and two to
-its height, and the die is fixed when the partition outline is. The 140.40 um
-partition of runs 3 and 4 would give a die of about 634 x 333 um.
+The outline follows from the partition's side of 136.08 um (Partition
+floorplan). Every micron added to the partition side adds four to the die width
+and two to its height, and both sides are rounded up to 1.08 um. The plan's
+123 um partition would have given 564 x 298 um, and the 140.40 um partition of
+route 7 gave 633.96 x 333.72 um.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -982,28 +983,30 @@ partition of runs 3 and 4 would give a die of about 634 x 333 um.
    * - West margin (dispatcher, collector, bus entry funnel)
      - 24 um
    * - Four partitions and three channels
-     - 4 x 123 + 3 x 12 = 528 um
+     - 4 x 136.08 + 3 x 12 = 580.32 um
    * - East margin (bus exit)
      - 12 um
    * - Die width
-     - 564 um
+     - 616.32 um, rounded up to 616.68 um
    * - South margin (lower row chain, register port, TAP)
      - 24 um
    * - Two partitions and the spine
-     - 2 x 123 + 12 = 258 um
+     - 2 x 136.08 + 12 = 284.16 um
    * - North margin (upper row chain)
      - 16 um
    * - Die height
-     - 298 um
+     - 324.16 um, rounded up to 325.08 um
 
-With the crossings centred at x = 153, 288 and 423 um, the bus legs are about
-155 um from the west edge to stage 1, 270 um from stage 1 to stage 2 (repeated
-at 135 um) and 140 um from stage 2 to the east edge. Signals route up to M7.
+The die is 200,470 um\ :sup:`2`, within the limit of 202,000 um\ :sup:`2`.
+With the crossings centred at x = 166.08, 314.16 and 462.24 um, the bus legs
+are about 166 um from the west edge to stage 1, 296 um from stage 1 to stage 2
+(repeated at the middle crossing) and 154 um from stage 2 to the east edge,
+each cut again by its island. Signals route up to M7.
 
 The top grid has M7 straps every 5.4 um, over the partitions down to their M6
 pins, and M8 and M9 fingers of 1.5 um that alternate VDD and VSS every 2.5 um,
-fed by bumps on a 50 um pitch that alternate VDD and VSS. On the 633.96 x
-333.72 um die the bump array is centred, 13 x 7 = 91 sites from (16.98, 16.86)
+fed by bumps on a 50 um pitch that alternate VDD and VSS. On the 616.68 x
+325.08 um die the bump array is centred, 13 x 7 = 91 sites from (8.34, 12.54)
 um, 46 for VDD and 45 for VSS, and the fingers are placed so that every 16 um
 pad covers three whole fingers of its own net. M9 and M8 are thin (0.4 ohm a
 square at sign-off), and the kit allows no wider metal than 2 um, so the grid is
