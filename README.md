@@ -91,7 +91,7 @@ The test command is `make ci` (also what `.ci/run` calls). It runs, in parallel:
   equivalence proofs of the top's clock gating (`tests/formal/`) and
   `scripts/check_failures.sh`, which shows each own check failing on its bad input.
 
-It ends with one `N passed, N failed` line. In a clean clone with an empty HOME, each of the three groups passed when run on its own (`scripts/ci.sh GROUP`, commits d4fe4ff and 2f6fbde, beside a detailed route on 12 threads): the own checks with the partition's sign-off groups, 11 steps in 12 minutes; the top's sign-off groups in 17 minutes; the flow, 4 steps in 12 minutes. The last end-to-end `.ci/run`, from a clean clone of 11cfe81, passed 14 steps in 30 minutes.
+It ends with one `N passed, N failed` line. From a clean clone of commit 7bdcf00 with an empty HOME, `.ci/run` passed all 16 steps in 18 minutes on 15 cores.
 
 Other targets: `make place-part`, `make place-top` (placed databases under `build/flow/`),
 `make cts-part route-part gds-part views-part signoff-part` and `make cts-top route-top
