@@ -31,7 +31,7 @@
       "+test=tap_bist_fault +sram_fault=u_part3.g_path_memory[5],u_part3.u_sum_memory +fault_partition=3 +bist_diagnosis=420",
       "+test=resets",
       "+test=reset_release",
-      "+test=bist_reset"
+      "+test=bist_reset,tap_bist_rerun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1402,6 +1402,148 @@ module polar_top_tb;
         clear_network();
     endtask
 
+    // BIST requests that meet in one partition, reached through its own SIB
+    localparam int RERUN_PARTITION = 4;
+    localparam int BIST_CYCLES = 7683;
+    // A capture shows busy or done up to one scan of the 17-bit path and
+    // three tck edges late (about 560 clk cycles), so a busy-to-done span
+    // seen in captures may differ from the run by twice that.
+    localparam int CAPTURE_SLACK = 1200;
+
+    // One scan that writes run. The capture shows the run bit of the scan
+    // before, and fail must stay 0 on good macros.
+    task automatic rerun_scan(input bit run, output logic [2:1] state, output longint captured);
+        logic [7:0] status;
+        logic [11:0] diagnosis;
+        logic run_before;
+
+        run_before = segment_run[RERUN_PARTITION];
+        captured = cycle;
+        ijtag_scan(RERUN_PARTITION, 1'b1, run, 1'b0, status, diagnosis);
+        if (status[0] !== run_before || status[3] !== 1'b0) begin
+            fail($sformatf("partition %0d BIST status %b after run %b was written", RERUN_PARTITION, status[3:0],
+                           run_before));
+        end
+        state = status[2:1];
+    endtask
+
+    task automatic rerun_expect(input bit run, input logic [2:1] expected, input string when);
+        logic [2:1] state;
+        longint captured;
+
+        rerun_scan(run, state, captured);
+        if (state !== expected) begin
+            fail($sformatf("partition %0d captures done %b and busy %b %s", RERUN_PARTITION, state[2], state[1], when));
+        end
+    endtask
+
+    task automatic rerun_wait_busy(input bit run, output longint busy_cycle);
+        logic [2:1] state;
+        longint start;
+
+        start = cycle;
+        do begin
+            rerun_scan(run, state, busy_cycle);
+            if (cycle - start > 4 * BIST_CYCLES) fail($sformatf("BIST of partition %0d never started", RERUN_PARTITION));
+        end while (state[1] !== 1'b1);
+    endtask
+
+    // Busy must hold in every capture until done, and done must follow the
+    // first busy capture after one run, neither cut short nor lengthened by
+    // a second start.
+    task automatic rerun_wait_done(input bit run, input longint busy_cycle, output longint done_cycle);
+        logic [2:1] state;
+        longint span;
+
+        do begin
+            rerun_scan(run, state, done_cycle);
+            span = done_cycle - busy_cycle;
+            if (state[2] !== 1'b1 && state !== 2'b01) begin
+                fail($sformatf("partition %0d captures done %b and busy %b %0d cycles into its BIST", RERUN_PARTITION,
+                               state[2], state[1], span));
+            end
+            if (span > BIST_CYCLES + CAPTURE_SLACK) begin
+                fail($sformatf("partition %0d still busy %0d cycles after busy was first seen", RERUN_PARTITION, span));
+            end
+        end while (state[2] !== 1'b1);
+        if (state[1] !== 1'b0 || span < BIST_CYCLES - CAPTURE_SLACK) begin
+            fail($sformatf("partition %0d captures done %b and busy %b %0d cycles after busy was first seen",
+                           RERUN_PARTITION, state[2], state[1], span));
+        end
+        $display("BIST partition %0d busy to done %0d cycles in captures", RERUN_PARTITION, span);
+    endtask
+
+    // No further run for one BIST length and the slack after done
+    task automatic rerun_expect_quiet(input bit run, input longint done_cycle);
+        while (cycle < done_cycle + BIST_CYCLES + CAPTURE_SLACK) begin
+            rerun_expect(run, 2'b10, "after its run ended");
+        end
+    endtask
+
+    // run set again while the request is pending, cleared and set again
+    // while the BIST runs, and set after done has been seen. Each of the
+    // three runs must start exactly once, complete and pass.
+    task automatic run_tap_bist_rerun();
+        logic [7:0] status;
+        logic [11:0] diagnosis;
+        longint busy_cycle;
+        longint done_cycle;
+        int done;
+
+        load_cases("top_load", 1'b1);
+        tap_instruction(IR_IJTAG);
+        ijtag_scan(RERUN_PARTITION, 1'b1, 1'b0, 1'b0, status, diagnosis);
+
+        // A frame whose result the sink holds keeps the partition from going
+        // idle, so the request stays pending for as long as the sink waits.
+        register_write(ADDRESS_ENABLE, 32'h1 << RERUN_PARTITION);
+        sink_hold = 1'b1;
+        done = frames_completed;
+        send_frames(0, 1);
+        while (source_offering || source_queue.size() > 0) @(posedge clk);
+        wait_cycles(100);
+
+        // set, cleared and set again while pending
+        rerun_expect(1'b1, 2'b00, "before any BIST");
+        rerun_expect(1'b0, 2'b00, "while its request is pending");
+        rerun_expect(1'b1, 2'b00, "while its request is pending");
+        rerun_expect(1'b1, 2'b00, "while its request is pending");
+        if (frames_completed != done) fail("result left while the sink was held");
+        sink_hold = 1'b0;
+        rerun_wait_busy(1'b1, busy_cycle);
+        rerun_wait_done(1'b1, busy_cycle, done_cycle);
+        rerun_expect_quiet(1'b1, done_cycle);
+        if (frames_completed != done + 1) fail("frame lost around a pending BIST");
+
+        // A new rising edge starts a run. run is cleared in it and set again
+        // halfway, and that second request is dropped.
+        rerun_expect(1'b0, 2'b10, "before its second run");
+        rerun_expect(1'b1, 2'b10, "before its second run");
+        rerun_wait_busy(1'b1, busy_cycle);
+        do begin
+            rerun_expect(1'b0, 2'b01, "with run cleared in its BIST");
+        end while (cycle < busy_cycle + BIST_CYCLES / 2);
+        rerun_expect(1'b1, 2'b01, "as run is set again in its BIST");
+        rerun_wait_done(1'b1, busy_cycle, done_cycle);
+        rerun_expect_quiet(1'b1, done_cycle);
+
+        // a rising edge after that done starts a third run, which completes
+        // with run cleared
+        rerun_expect(1'b0, 2'b10, "before its third run");
+        rerun_expect(1'b1, 2'b10, "before its third run");
+        rerun_wait_busy(1'b1, busy_cycle);
+        rerun_wait_done(1'b0, busy_cycle, done_cycle);
+        ijtag_scan(RERUN_PARTITION, 1'b1, 1'b0, 1'b1, status, diagnosis);
+        ijtag_scan(RERUN_PARTITION, 1'b1, 1'b0, 1'b1, status, diagnosis);
+        if (status[3:0] !== 4'b0100 || diagnosis !== 12'h000) begin
+            fail($sformatf("partition %0d BIST status %b and diagnosis %h after its third run", RERUN_PARTITION,
+                           status[3:0], diagnosis));
+        end
+        $display("BIST partition %0d passes three runs, one per rising edge of run after done", RERUN_PARTITION);
+        clear_network();
+        register_write(ADDRESS_ENABLE, 32'hFF);
+    endtask
+
     // The frames wait at the input through the reset, so the first is taken
     // in the first cycle that llr_tready allows.
     task automatic run_reset_release();
@@ -1527,6 +1669,7 @@ module polar_top_tb;
     end
 
     // Sequence
+    string test_list;
     string test_name;
     real watchdog_us;
 
@@ -1538,28 +1681,39 @@ module polar_top_tb;
     end
 
     initial begin
-        if (!$value$plusargs("test=%s", test_name)) begin
-            test_name = "smoke";
+        int first;
+
+        if (!$value$plusargs("test=%s", test_list)) begin
+            test_list = "smoke";
         end
         bring_up();
 
-        case (test_name)
-            "workload":       run_workload();
-            "partial":        run_partial();
-            "idle":           run_idle();
-            "smoke":          run_smoke();
-            "order":          run_order();
-            "passbus":        run_passbus();
-            "regport":        run_regport();
-            "tap_bist":       run_tap_bist();
-            "tap_bist_fault": run_tap_bist_fault();
-            "tap_bist_alone": run_tap_bist_alone();
-            "tap_bist_all":   run_tap_bist_all();
-            "resets":         run_resets();
-            "reset_release":  run_reset_release();
-            "bist_reset":     run_bist_reset();
-            default:          fail({"unknown test ", test_name});
-        endcase
+        // Tests named together, separated by commas, run one after the other
+        // in one run, because sign-off takes at most twelve bench runs.
+        first = 0;
+        for (int index = 0; index <= test_list.len(); index++) begin
+            if (index < test_list.len() && test_list[index] != ",") continue;
+            test_name = test_list.substr(first, index - 1);
+            first = index + 1;
+            case (test_name)
+                "workload":       run_workload();
+                "partial":        run_partial();
+                "idle":           run_idle();
+                "smoke":          run_smoke();
+                "order":          run_order();
+                "passbus":        run_passbus();
+                "regport":        run_regport();
+                "tap_bist":       run_tap_bist();
+                "tap_bist_fault": run_tap_bist_fault();
+                "tap_bist_alone": run_tap_bist_alone();
+                "tap_bist_all":   run_tap_bist_all();
+                "tap_bist_rerun": run_tap_bist_rerun();
+                "resets":         run_resets();
+                "reset_release":  run_reset_release();
+                "bist_reset":     run_bist_reset();
+                default:          fail({"unknown test ", test_name});
+            endcase
+        end
 
         wait_drained();
         wait_cycles(200);
