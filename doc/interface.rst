@@ -870,7 +870,10 @@ registers are ignored, so no other register sees a write meet an update.
    * - ``run`` cleared and set again while the partition's BIST runs
      - The second request is dropped, because the controller ignores a start
        while it is busy. A rising edge of ``run`` after the capture that shows
-       done at 1 starts a new run.
+       done at 1 starts a new run. An edge that reaches the partition within a
+       few ``clk`` cycles of the end of a run, before software can have seen
+       done, may be dropped or may start a new run, so software sets ``run``
+       again only after it has captured done at 1.
    * - Update-DR that closes an open SIB
      - ``run`` and ``nested_sib`` take the values shifted into their cells in
        the same update. A 1 in the ``run`` cell then keeps ``run`` set, or sets
