@@ -28,7 +28,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) -C $(FLOW_HOME) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 STAGE = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) openroad -threads $(NUM_CORES) -no_init -exit
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 12
 ROUTE_STAGE = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) openroad -threads $(ROUTE_CORES) -no_init -exit
 
 .PHONY: synth-part floorplan-part place-part global-place-part part-views \
@@ -234,10 +234,9 @@ $(TOP)/5_1_global_route.odb: $(TOP)/4_cts.odb flow/top/global_route.tcl flow/top
 	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(STAGE) flow/top/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_global_route.log
 	$(STAMPS) record $@
 
-# Detailed routing runs alone. Its first passes held about 17 GB at 8
-# threads on route 7 and the run peaked at 37.5 GB; at 12 threads route 8's
-# first stubborn-tiles pass grew past 49 GB and the kernel killed it, so 8
-# is what the machine's 48 GB allows.
+# Detailed routing runs alone. It stops before the stubborn-tiles passes
+# (flow/top/route.tcl), and up to there it held 13 to 17 GB at 8 and at 12
+# threads on routes 8 and 9.
 $(TOP)/5_route.odb: $(TOP)/5_1_global_route.odb flow/top/route.tcl flow/top/exceptions.tcl
 	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(ROUTE_STAGE) flow/top/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 	$(STAMPS) record $@

@@ -106,7 +106,7 @@ saves its repair with new guides as a stage of its own (`5_2_eco_repair.odb`), a
 `scripts/eco_route.sh` runs its detailed route, starting a new session with the nets of a
 pin unrouted whenever the router stops with DRT-1231. Top global routing
 (`5_1_global_route.odb`) and detailed routing are separate stages, and top detailed routing
-runs on `ROUTE_CORES` (8) threads. `make handoff` writes GDS, LEF, Liberty at SS, TT and
+runs on `ROUTE_CORES` (12) threads and stops before the router's stubborn-tiles passes, whose faults go to the ECO. `make handoff` writes GDS, LEF, Liberty at SS, TT and
 FF, netlist, SPEF and one SDC per mode for both levels under `build/handoff/` and reads
 them back (`scripts/check_handoff.py`). `make power-reports` writes the idle, partial-load
 and full-load power reports of the final top with its partitions, with the macro power
