@@ -51,9 +51,11 @@ part_outline1,polar_part,clock tree,0.037,0,-0.0015,,,9717,after post-tree repai
 part_outline1,polar_part,global route,-0.0003,-0.0003,0.010,0,,9727,global-route parasitics
 part_outline1,polar_part,detailed route,-0.010,-0.027,0.0035,0,0,9727,extracted; ECO round 1 router stopped with DRT-1231 in the same session (182 stuck faults on retry)
 part_outline1,polar_part,routed ECO,0.0024,0,0.0097,0,0,9734,two ECO rounds routed in new sessions by scripts/eco_route.sh (round 1: -2.1 ps setup and -3.8 ps hold)
-part_outline1,polar_part,sign-off,0.0024,0,0.0097,0,0,9734,SIGNOFF PASS with the die-area goal (18,517.8 um2); commit ceda5f5; runs/part_outline1.rst
+part_outline1,polar_part,sign-off,0.0024,0,0.0097,0,0,9734,"SIGNOFF PASS with the die-area goal (18,517.8 um2); commit ceda5f5; runs/part_outline1.rst"
 top_cts_plan,polar_top,clock tree,0.037,0.0,0.010,,,,"route 7's placement with the shared trunk delay (TREE_ONLY, then the stage's repair): 6,379 hold buffers on 4,312 endpoints, against 8,299 on 5,142 with route 7's plan"
 top_route8,polar_top,placement,,,-0.032,,,152859,"54% partition outline, die 616.68 x 325.08 um; 1,337 spine repeaters; 16 chains of 447 top flops (81 in chain 15)"
 top_route8,polar_top,clock tree,0.067,0.0,-0.002,,,153681,"shared trunk delay, target 732.7 ps at SS; 6,450 hold buffers (scan 4,451); no slew pin over"
 top_route8,polar_top,global route,0.045,0.0,0.013,0,,153977,"18 extra rounds, 786,471 um; 2,695 spine drivers sized (SDFHx4 stage-2 flops), 102 landing and 2,090 hold buffers; no slew pin over with a 20% margin"
 top_route8,polar_top,detailed route,,,,0,55,153977,"12 threads: 55 faults after 8 passes in 1 h 18 min (route 7: 79 after 1 h 52 min at 8); killed by the kernel at 49 GB in the first stubborn-tiles pass; ROUTE_CORES back to 8"
+top_route9,polar_top,global route,-0.074,-0.074,0.013,0,,153690,"route 8's flow on the partition's final views; 28 extra rounds, 788,408 um; the setup figure is scan_in[14] under the flow's core-speed scan budget, which sign-off does not apply; next endpoint met"
+top_route9,polar_top,detailed route,0.061,0.0,-0.015,0,18,154020,"8 threads killed for memory in iteration 13 at 59 faults; 12 threads with -droute_end_iter 13 and swap: 18 faults (signal to VDD/VSS) in 2 h 8 min, 48 GB resident and about 26 GB in swap; flow SDC on extracted parasitics, 7 slew pins over (446 ps)"

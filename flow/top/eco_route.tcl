@@ -19,8 +19,7 @@ source $project_root/flow/eco_unroute.tcl
 # flop without an access point. scripts/eco_route.sh then starts this stage
 # again with that flop's nets unrouted, in a new session, since a session
 # in which detailed_route failed keeps none of the old wires.
-# It stops before the stubborn-tiles passes, as in route.tcl, since those
-# ran out of memory on the top.
+# It ends after the first stubborn-tiles pass, as in route.tcl.
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter 13
 check_antennas -report_file $report_dir/eco_antennas.txt
 global_connect

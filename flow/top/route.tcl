@@ -17,10 +17,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # repair. The check still runs after detailed routing.
 
 # Detailed route
-# The router stops before its stubborn-tiles passes. On routes 8 and 9 the
-# first of them grew from 15 to 49 GB within 14 minutes, at 12 and at 8
-# threads, and was killed for memory with 55 and 59 faults left. Those
-# faults go to the ECO, which routes their nets again.
+# The router ends after its first stubborn-tiles pass (iterations 0 to
+# 13), and the ECO routes the nets of the faults left. On route 9 that pass
+# took 59 faults to 18 and grew to 48 GB resident with about 26 GB more in
+# swap, where routes 8 and 9 without swap had been killed for memory.
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter 13
 check_antennas -report_file $report_dir/route_antennas.txt
 global_connect

@@ -1,0 +1,135 @@
+Top route 9: route 8's flow on the partition's final views
+==========================================================
+
+Route 9 is route 8's top (runs/top_route8.rst) built again from synthesis on
+the partition views of run part_outline1 after its second ECO round, which
+are the views that ``make signoff`` uses. Route 8 had taken a copy made after
+the first round. Nothing in the top's sources changed between the two.
+
+Global route
+------------
+
+``make build/flow/polar_top/5_1_global_route.odb`` took the top from
+synthesis to global route in 27 minutes on 8 threads. The tree stage built the
+same target as route 8 (732.7 ps at SS, top register mean 729.6 ps) with
+6,409 hold buffers, and global route cleared overflow in 28 extra rounds:
+
+::
+
+   Total          8517388       1268037           14.89%             0 /  0 /  0
+
+===========================  ============  ============
+Figure                       Route 8 GR    Route 9 GR
+===========================  ============  ============
+setup WNS, SS                +45.4 ps      -73.6 ps
+hold WNS (after margin)      +13.1 ps      +13.3 ps
+tree hold buffers            6,450         6,409
+GR hold buffers              2,090         2,632
+spine-leg drivers sized      2,695         2,556
+landing buffers              102           73
+pins over the slew limit     0             0
+overflow                     0             0
+wire length                  786,471 um    788,408 um
+===========================  ============  ============
+
+The setup figure is one endpoint, ``scan_in[14]`` into the SI pin of
+``u_pass_stage2/out_data[104]``, under the flow's core-speed budget for scan
+inputs (470 ps against ``clk``):
+
+::
+
+   470.0 1282.9 v input external delay
+         1882.9   data arrival time
+         1808.5   data required time
+          -74.4   slack (VIOLATED)
+
+Sign-off does not time that path at core speed. Its func and mbist modes hold
+``scan_in`` at 0, and its shift mode gives the chains a 10 ns period. The path
+is therefore no miss, and the next endpoint met setup. Detailed routing was
+started with hold met and no overflow.
+
+Detailed routing
+----------------
+
+The first detailed route ran on 8 threads and repeated route 8's course to
+59 faults in 2 h 10 min. The kernel then killed it in its first
+stubborn-tiles pass (iteration 13), as it had killed route 8's on 12 threads:
+
+::
+
+   Completing 40% with 59 violations.
+   elapsed time = 00:13:38, memory = 42414.47 (MB).
+   Out of memory: Killed process 32142 (openroad.bin) total-vm:49838128kB, anon-rss:49007732kB
+
+Nothing else of size ran beside it, so the pass itself needs more than the
+machine's 48 GB at either thread count. Up to iteration 12 the router held 13
+to 19 GB. The stage now runs on 12 threads with ``-droute_end_iter 13``,
+which ends the router after the first stubborn-tiles pass, and the machine was
+given 56 GB of swap. The second run took the same faults through iteration 12
+(the router repeats exactly), and iteration 13 took them from 59 to 18 with
+48 GB resident and about 26 GB in swap:
+
+==========  ===============  ================  ===========
+Iteration   8 threads        12 threads        12 threads
+            faults           faults            time
+==========  ===============  ================  ===========
+0           16,119           16,119            17 min
+1           4,586            4,586             24 min
+2           3,678            3,678             16 min
+3           368              368               12 min
+4           123              123               8 min
+5           75               75                5 min
+6 to 12     65 to 59         65 to 59          10 min
+13          killed           18                34 min
+==========  ===============  ================  ===========
+
+::
+
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0267] cpu time = 20:02:07, elapsed time = 02:07:42, memory = 43926.18 (MB), peak = 47770.52 (MB)
+
+The 18 faults are 12 shorts and 6 spacing faults, each between a signal net
+and a VDD or VSS shape (for example ``u_dispatcher/_0996_`` and VDD, and the
+clock net ``clknet_3_7_0_u_dispatcher/g_mask_word[0].word_clk`` and VSS). The
+ECO destroys those nets' wires and routes them again with its own repairs.
+
+On the extracted parasitics of ``5_route.spef``, with the flow's SDC, route 9
+is far closer to closure than route 7 was at the same stage:
+
+===========================  ============  ============
+Figure (flow SDC)            Route 7       Route 9
+===========================  ============  ============
+setup WNS, clk, SS           -40.6 ps      +61.3 ps
+hold WNS, clk, SS            -19.2 ps      -8.2 ps
+hold WNS, clk, FF                          -14.9 ps
+pins over the slew limit     512           7 (446 ps worst)
+===========================  ============  ============
+
+Four of the seven slew pins are inputs of ``wire`` buffers that the resizer
+put on long nets at global route (``wire13555/A`` at 446 ps), and three are in
+row-slice logic of the north and south chains (up to 328 ps). The ECO repairs
+slew and hold on these parasitics.
+
+The picture of route 9 after detailed routing is ``runs/top_route9.png``
+(partitions in blue, standard cells in grey, M6 straps in orange).
+
+The top's ECO on route 7
+------------------------
+
+While route 9 was routing, the top's ECO ran for the first time, on route 7's
+routed database and its partition views. Its repair stage took 21 minutes: 172
+buffers on 175 slew nets, 169 hold buffers on 160 endpoints, and 689 nets to
+route again. The two setup endpoints that it could not repair are scan inputs
+under the flow's core-speed budget. Its detailed route stopped on DRT-1231 at
+``u_dispatcher/g_mask_word[13].word_value[63]$_DFF_P_/SE``, an untouched flop,
+26 minutes in; ``scripts/eco_route.sh`` unrouted that flop's nets and started
+it again, which ran iteration 0 to 8,568 faults in 45 minutes on 4 threads.
+That try was stopped at iteration 1 to leave route 9's router the memory, so
+the ECO's end on route 7 was not seen.
+
+Not done
+--------
+
+No sign-off run, flat timing or gate-level check exists for route 9 yet. Its
+ECO and a sign-off run of its database without the ECO were started once
+detailed routing had ended.

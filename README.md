@@ -23,15 +23,17 @@ full `signoff run` is route 7's, on a die sized for the earlier 140.40 um partit
 hold, slew and the scan-output budgets open, and its figures are in the table below. The
 open items are in `signoff/pending`.
 
-Route 8 rebuilds the top around the partition at its 54% outline, which brings the die to
-616.68 x 325.08 um (200,470 um2, within the goal). It takes the frames-out counter's pending
-bit (commit 1a606a6), a clock plan whose delay is shared along the trunk (6,450 hold buffers
-at the tree against route 7's 8,191), x4 stage-2 flops on the spine legs and a 20% slew
-margin at global route. It reached global route with no overflow, setup +45.4 ps, hold met
-with its 15 ps margin and no slew pin over the limit (runs/top_route8.rst). Its detailed
-route, on 12 threads, was down to 55 faults after eight passes when the kernel killed it for
-memory (49 GB) in its first stubborn-tiles pass; it runs again on 8 threads. No detailed
-route, ECO or sign-off run of route 8 exists yet.
+Routes 8 and 9 rebuild the top around the partition at its 54% outline, which brings the
+die to 616.68 x 325.08 um (200,470 um2, within the goal). They take the frames-out
+counter's pending bit (commit 1a606a6), a clock plan whose delay is shared along the trunk
+(6,409 hold buffers at the tree against route 7's 8,191), x4 stage-2 flops on the spine legs
+and a 20% slew margin at global route (runs/top_route8.rst). Route 9, on the partition's
+final views, detail-routed to 18 faults (signal wires against VDD and VSS) once the machine
+had swap for the router's stubborn-tiles pass, which needs about 74 GB. On its extracted
+parasitics with the flow's SDC it has setup +61.3 ps at SS, hold -8.2 ps at SS and
+-14.9 ps at FF, and 7 slew pins over the limit, against route 7's -40.6 ps, -19.2 ps and
+512 at the same stage (runs/top_route9.rst). Its ECO, which routes the faults' nets again,
+and its sign-off run have not yet finished.
 
 The RTL is frozen: later changes need a reason from a report, a review or a failing test.
 The one change since the freeze is the frames-out counter's pending bit (commit 1a606a6),
@@ -60,7 +62,7 @@ for route 7's setup miss from `soft_tready` into that counter's clock-gate enabl
 | Top signal slew | 320 ps (library limit) | 512 pins over at SS on route 7, 396 ps worst (route 6: 892, 519 ps), left to the ECO (open) | sign-off electrical check, runs/top_route7.rst |
 | Top clock-pin slew | 60 ps | met on route 7 (the clocks check passes; route 6: 88.3 ps at TT on 12 registers) | sign-off clocks check, runs/top_route7.rst |
 | Partition outline | near square at 54% (die 17,700 to 18,600 um2) | 136.08 um square, 18,517.8 um2, 53.9% after routing (goal met) | sign-off goals check, runs/part_outline1.rst, commit ceda5f5 |
-| Top outline | two rows of four, channels and spine 12 um (die at most 202,000 um2) | route 8 floorplan 616.68 x 325.08 um, 200,470 um2, 12 um channels and spine (open until route 8 is signed off; route 7: 211,565 um2) | `make bump-sources` and floorplan log of route 8, runs/top_route8.rst |
+| Top outline | two rows of four, channels and spine 12 um (die at most 202,000 um2) | routes 8 and 9: 616.68 x 325.08 um, 200,470 um2, 12 um channels and spine (open until the top is signed off; route 7: 211,565 um2) | `make bump-sources` and the floorplan logs, runs/top_route8.rst, runs/top_route9.rst |
 | DRC, LVS, routing | clean | partition clean in the sign-off run; top route 6 DRC (436 of 2,176 windows) and LVS clean; top route 7 detail-routed to zero violations, DRC (436 of 2,176 windows) and LVS clean in its full sign-off run | runs/signoff.csv, runs/top_route6.rst, runs/top_route7.rst, commit f8a25fc |
 | Mutants | 85% of 30, 70% of 20 | partition 26/30 and 18/20; top 26/30 and 16/20, the other survivors shown invisible at the ports | `signoff run ... --only mutants`, runs/mutants_top.rst |
 | Coverage | 90% lines and branches | 99.3% lines at both levels | `signoff run ... --only coverage` |
@@ -106,7 +108,7 @@ saves its repair with new guides as a stage of its own (`5_2_eco_repair.odb`), a
 `scripts/eco_route.sh` runs its detailed route, starting a new session with the nets of a
 pin unrouted whenever the router stops with DRT-1231. Top global routing
 (`5_1_global_route.odb`) and detailed routing are separate stages, and top detailed routing
-runs on `ROUTE_CORES` (12) threads and stops before the router's stubborn-tiles passes, whose faults go to the ECO. `make handoff` writes GDS, LEF, Liberty at SS, TT and
+runs on `ROUTE_CORES` (12) threads and ends after the router's first stubborn-tiles pass, whose remaining faults go to the ECO. That pass needs about 74 GB, so a machine of 48 GB needs about 32 GB of swap for it. `make handoff` writes GDS, LEF, Liberty at SS, TT and
 FF, netlist, SPEF and one SDC per mode for both levels under `build/handoff/` and reads
 them back (`scripts/check_handoff.py`). `make power-reports` writes the idle, partial-load
 and full-load power reports of the final top with its partitions, with the macro power
