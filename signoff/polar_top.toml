@@ -90,6 +90,13 @@ from = ["rst_n", "reg_rst_n", "trst_n"]
 modes = ["shift"]
 reason = "in shift the test-mode bypass hands each reset straight to its flops, and the tester holds the resets still while it shifts"
 
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.request_wdata"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "the register port's chain ends on a reg_clk flop whose output is also scan_out[15]; the scan outputs carry no data in func and mbist, and in shift one clock drives every chain"
+
 # Supply bumps
 # Thirteen columns and seven rows of bumps on a 50 um pitch stand centred on
 # the 616.68 x 325.08 um die, from (8.34, 12.54) um, and alternate VDD and
