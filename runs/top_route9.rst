@@ -113,6 +113,55 @@ slew and hold on these parasitics.
 The picture of route 9 after detailed routing is ``runs/top_route9.png``
 (partitions in blue, standard cells in grey, M6 straps in orange).
 
+Sign-off run without the ECO
+----------------------------
+
+A copy of ``5_route.odb`` was filled and streamed as the stage scripts do,
+and ``signoff run signoff/polar_top.toml -j 4 -D build=COPY`` judged it. The
+timing groups read as follows (worst slack of each session, from the run's
+``timing`` reports):
+
+=======  =======  ===========  ===========  ================
+Mode     Corner   Setup        Hold         Slew pins over
+=======  =======  ===========  ===========  ================
+func     SS       +57.0 ps     +8.4 ps      7 (446 ps)
+func     TT       +212.0 ps    +13.6 ps     5
+func     FF       +273.4 ps    -1.2 ps      5
+shift    SS       +761.0 ps    -11.2 ps     7
+shift    TT       +846.5 ps    -13.6 ps     5
+shift    FF       +888.8 ps    -17.2 ps     5
+=======  =======  ===========  ===========  ================
+
+mbist equals func. Setup is met in every session, where route 7 missed by
+24.9 ps. The hold misses are scan paths between neighbouring row-slice flops
+(``result_entry[86]`` into ``west_result_data[61]`` in the north chain's
+column 0), ``scan_in[7]`` into the south chain and ``reg_req`` into the
+register port's request flop. The slew pins are the ones that the flow
+reported. The other results of that run:
+
+- routing and lvs fail on the router's 18 faults (12 shorts and 6 spacing
+  faults on M3 against the supply's M3 shapes, 12 of them within 21 um of the
+  west edge, where the stream pins are);
+- crossings failed on ``u_register_port.request_wdata[11]`` (reg_clk) into
+  ``scan_out[15]``, which func and mbist now time against clk. The register
+  port's chain ends on that flop, and the scan outputs carry no data in those
+  modes, so the crossing is listed with that reason, and crossings then
+  passes 12 of 12 on the same database;
+- lock, size, design, structure, equiv, coverage, bench, rtl, grid,
+  placement, macros, gatesim, parasitics, corners, ir, clocks, constrained,
+  exceptions and sdc pass.
+
+ECO
+---
+
+The ECO's repair on ``5_route.spef`` put 3 buffers on the 7 slew nets and 67
+hold buffers on 55 endpoints, and gave 150 nets to route again, the nets of
+the 18 faults among them. Its detailed route left 2,096 faults after iteration
+0 and 1,390 after iteration 1, and stopped in iteration 2, 40 minutes in, on
+DRT-1231 at ``u_south_chain/g_column[1].u_slice/frame_main[3]$_DFF_P_/SI``,
+an untouched flop. ``scripts/eco_route.sh`` started it again with that flop's
+nets unrouted.
+
 The top's ECO on route 7
 ------------------------
 
@@ -130,6 +179,7 @@ the ECO's end on route 7 was not seen.
 Not done
 --------
 
-No sign-off run, flat timing or gate-level check exists for route 9 yet. Its
-ECO and a sign-off run of its database without the ECO were started once
-detailed routing had ended.
+The ECO's second try had not finished at the time of this record, so route 9
+has no final database, sign-off run, flat timing or gate-level check. The
+sign-off run without the ECO had not finished its drc, power and mutants
+checks either.
