@@ -29,11 +29,13 @@ counter's pending bit (commit 1a606a6), a clock plan whose delay is shared along
 (6,409 hold buffers at the tree against route 7's 8,191), x4 stage-2 flops on the spine legs
 and a 20% slew margin at global route (runs/top_route8.rst). Route 9, on the partition's
 final views, detail-routed to 18 faults (signal wires against VDD and VSS) once the machine
-had swap for the router's stubborn-tiles pass, which needs about 74 GB. On its extracted
-parasitics with the flow's SDC it has setup +61.3 ps at SS, hold -8.2 ps at SS and
--14.9 ps at FF, and 7 slew pins over the limit, against route 7's -40.6 ps, -19.2 ps and
-512 at the same stage (runs/top_route9.rst). Its ECO, which routes the faults' nets again,
-and its sign-off run have not yet finished.
+had swap for the router's stubborn-tiles pass, which needs about 74 GB. A sign-off run of
+route 9 without its ECO (commit 5ea6b44, runs/top_route9.rst) found setup met in every mode
+and corner (+57.0 ps at SS, where route 7 missed by 24.9 ps), hold misses of 1.2 ps in func
+at FF and up to 17.2 ps on shift paths, 7 slew pins over the limit (route 7: 512), and the
+router's 18 faults in routing and LVS. Its ECO, which buffers those slew nets, repairs hold
+and routes the faults' nets again, had not run to its end, so the top has no final database
+yet.
 
 The RTL is frozen: later changes need a reason from a report, a review or a failing test.
 The one change since the freeze is the frames-out counter's pending bit (commit 1a606a6),
