@@ -53,7 +53,7 @@ for route 7's setup miss from `soft_tready` into that counter's clock-gate enabl
 | Partition setup, slow corner, placed | WNS >= -0.059 ns (placement target) | +0.033 ns (ideal clocks, estimate) | runs/part_run4.rst, repeated from a clean clone (part_run6) |
 | Partition setup and hold, routed, every mode and corner | 0 ns | setup +0.002 ns at SS, hold +0.010 ns at FF at the 54% outline (SRAM typical view, estimate) | `signoff run signoff/polar_part.toml --record` (SIGNOFF PASS), runs/signoff.csv, commit ceda5f5 |
 | Partition flat timing in sta, every mode and corner | 0 ns | setup +2.4 ps, hold +9.7 ps at the 54% outline, all nine mode and corner sessions pass (estimate) | `make flat-timing-part` on the partition of runs/part_outline1.rst, commit bcc6679 |
-| Top setup and hold | 0 ns | route 7 without its ECO, full sign-off run: setup -0.025 ns at SS on 1 endpoint, hold -0.008 ns at SS on 2 and -0.012 ns at FF on 8 (scan paths), -0.021 ns at SS in shift on 4 (estimate, open) | `signoff run signoff/polar_top.toml --record`, runs/top_route7.rst, commit f8a25fc |
+| Top setup and hold | 0 ns | route 9 without its ECO, full sign-off run: setup +0.057 ns at SS (met in every mode and corner), hold -0.001 ns at FF in func and mbist, -0.011 to -0.017 ns in shift (estimate, open; route 7: setup -0.025 ns) | `signoff run signoff/polar_top.toml -D build=...` on a filled copy of route 9's `5_route.odb`, runs/top_route9.rst, commit 5ea6b44 |
 | Top flat timing in sta | 0 ns | final top from route 7 (no ECO): func setup -20.6 ps and hold -7.8 ps at SS, hold -11.7 ps at FF; shift met at every corner (hold +13.9 ps at FF) (estimate, open) | `scripts/flat_timing.sh --level top`, runs/top_route7.rst |
 | SLVT share | at most 28% of cells | 19.58% (final partition), 18.67% (routed top of route 7 with partitions), 9.61% of the top's own cells | `scripts/vt_mix.py` in `scripts/gatelevel.sh` on route 7's final netlists |
 | Clock-gated flops | at least 95% | 98.95% (final partition), 98.84% (routed top of route 7 with partitions), 97.08% of the top's own flops (route 6: 93.00%) | `scripts/clock_gating.py` in `scripts/gatelevel.sh` on route 7's final netlists |
@@ -61,11 +61,11 @@ for route 7's setup miss from `soft_tready` into that counter's clock-gate enabl
 | Idle power | at most 15% of full load | 6.38% (routed top of route 7 with partitions and both SPEFs, TT, standard cells, estimate) | `scripts/power_ratios.py` in `scripts/gatelevel.sh` on route 7's final netlists |
 | Partial-load power | at most 40% of full load | 24.15% (same run, estimate) | `scripts/power_ratios.py` in `scripts/gatelevel.sh` on route 7's final netlists |
 | Static IR drop | partition share 0.6%, die 1.8% | 0.39% (partition alone, macro power weighted by its own workload, estimate); top route 7, full load with the bus toggling: 1.24% on VDD, 1.28% on VSS (estimate) | runs/part_route1.rst, runs/top_route7.rst |
-| Top signal slew | 320 ps (library limit) | 512 pins over at SS on route 7, 396 ps worst (route 6: 892, 519 ps), left to the ECO (open) | sign-off electrical check, runs/top_route7.rst |
+| Top signal slew | 320 ps (library limit) | 7 pins over at SS on route 9 without its ECO, 446 ps worst (route 7: 512, 396 ps), left to the ECO (open) | sign-off electrical check, runs/top_route9.rst |
 | Top clock-pin slew | 60 ps | met on route 7 (the clocks check passes; route 6: 88.3 ps at TT on 12 registers) | sign-off clocks check, runs/top_route7.rst |
 | Partition outline | near square at 54% (die 17,700 to 18,600 um2) | 136.08 um square, 18,517.8 um2, 53.9% after routing (goal met) | sign-off goals check, runs/part_outline1.rst, commit ceda5f5 |
 | Top outline | two rows of four, channels and spine 12 um (die at most 202,000 um2) | routes 8 and 9: 616.68 x 325.08 um, 200,470 um2, 12 um channels and spine (open until the top is signed off; route 7: 211,565 um2) | `make bump-sources` and the floorplan logs, runs/top_route8.rst, runs/top_route9.rst |
-| DRC, LVS, routing | clean | partition clean in the sign-off run; top route 6 DRC (436 of 2,176 windows) and LVS clean; top route 7 detail-routed to zero violations, DRC (436 of 2,176 windows) and LVS clean in its full sign-off run | runs/signoff.csv, runs/top_route6.rst, runs/top_route7.rst, commit f8a25fc |
+| DRC, LVS, routing | clean | partition clean in the sign-off run; top route 7 detail-routed to zero violations, DRC (436 of 2,176 windows) and LVS clean in its full sign-off run; top route 9 left 18 routing faults against the supply (shorts in LVS) to its ECO (open) | runs/signoff.csv, runs/top_route7.rst, runs/top_route9.rst |
 | Mutants | 85% of 30, 70% of 20 | partition 26/30 and 18/20; top 26/30 and 16/20, the other survivors shown invisible at the ports | `signoff run ... --only mutants`, runs/mutants_top.rst |
 | Coverage | 90% lines and branches | 99.3% lines at both levels | `signoff run ... --only coverage` |
 
