@@ -160,7 +160,20 @@ the 18 faults among them. Its detailed route left 2,096 faults after iteration
 0 and 1,390 after iteration 1, and stopped in iteration 2, 40 minutes in, on
 DRT-1231 at ``u_south_chain/g_column[1].u_slice/frame_main[3]$_DFF_P_/SI``,
 an untouched flop. ``scripts/eco_route.sh`` started it again with that flop's
-nets unrouted.
+nets unrouted. The second try ran the same course (2,115 faults after
+iteration 0, 1,390 after iteration 1) and stopped in iteration 2 on DRT-1231
+at the D pin of ``u_dispatcher/g_mask_word[6].word_value[35]$_DFF_P_``,
+another untouched flop, and the third and last try was started.
+
+Every DRT-1231 so far, on routes 3, 6, 7 and 9, was on a pin of a cell that
+the ECO did not touch, and on route 9 it came only once the router ripped up
+wider regions in iteration 2. Unrouting one flop's nets per try does not
+reach the cause. The router may compute access points only for the cells
+whose nets it starts with, so that a pin of an untouched cell has none when a
+later iteration rips up its net. Computing pin access for every cell ahead of
+the ECO's route (``pin_access``), or destroying every wire and keeping the
+guides, as the partition's ECO does after two stops, are the next things to
+try; neither has been run on the top.
 
 The top's ECO on route 7
 ------------------------
@@ -179,7 +192,7 @@ the ECO's end on route 7 was not seen.
 Not done
 --------
 
-The ECO's second try had not finished at the time of this record, so route 9
+The ECO's third try had not finished at the time of this record, so route 9
 has no final database, sign-off run, flat timing or gate-level check. The
 sign-off run without the ECO had not finished its drc, power and mutants
 checks either.

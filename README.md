@@ -33,8 +33,9 @@ had swap for the router's stubborn-tiles pass, which needs about 74 GB. A sign-o
 route 9 without its ECO (commit 5ea6b44, runs/top_route9.rst) found setup met in every mode
 and corner (+57.0 ps at SS, where route 7 missed by 24.9 ps), hold misses of 1.2 ps in func
 at FF and up to 17.2 ps on shift paths, 7 slew pins over the limit (route 7: 512), and the
-router's 18 faults in routing and LVS. Its ECO, which buffers those slew nets, repairs hold
-and routes the faults' nets again, had not run to its end, so the top has no final database
+router's 18 faults in routing and LVS. Its ECO buffers those slew nets, repairs hold and
+routes the faults' nets again. Its detailed route stopped twice on DRT-1231 (a pin without
+an access point) at flops that the ECO did not touch, so the top has no final database
 yet.
 
 The RTL is frozen: later changes need a reason from a report, a review or a failing test.
