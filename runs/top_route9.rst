@@ -167,13 +167,13 @@ another untouched flop, and the third and last try was started.
 
 Every DRT-1231 so far, on routes 3, 6, 7 and 9, was on a pin of a cell that
 the ECO did not touch, and on route 9 it came only once the router ripped up
-wider regions in iteration 2. Unrouting one flop's nets per try does not
-reach the cause. The router may compute access points only for the cells
-whose nets it starts with, so that a pin of an untouched cell has none when a
-later iteration rips up its net. Computing pin access for every cell ahead of
-the ECO's route (``pin_access``), or destroying every wire and keeping the
-guides, as the partition's ECO does after two stops, are the next things to
-try; neither has been run on the top.
+wider regions in iteration 2. The router's pin access at the start of each
+try covered all 50,276 instances and found no pin without an access point
+(``#stdCellPinNoAp = 0``), so the points are lost during the route, not
+missing from the start. Unrouting one flop's nets per try does not reach the
+cause. Destroying every wire and keeping the guides, as the partition's ECO
+does after two stops, costs about as much as a full detailed route on the
+top; it has not been run there.
 
 The top's ECO on route 7
 ------------------------
