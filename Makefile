@@ -248,7 +248,7 @@ $(TOP)/5_2_eco_repair.odb: $(TOP)/5_route.odb flow/top/eco.tcl flow/top/exceptio
 	$(STAMPS) record $@
 
 $(TOP)/5_eco.odb: $(TOP)/5_2_eco_repair.odb flow/top/eco_route.tcl flow/top/exceptions.tcl flow/eco_unroute.tcl \
-		scripts/eco_route.sh
+		flow/eco_pin_splits.tcl scripts/eco_route.sh
 	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) scripts/eco_route.sh $(TOP)/logs/5_eco.log 0 \
 		env $(ROUTE_STAGE) flow/top/eco_route.tcl
 	$(STAMPS) record $@

@@ -12,13 +12,16 @@ set_cell_limits
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
+# Nets cut on a pin at a routing-cell line, the cause of DRT-1231 on
+# routes 3, 6, 7 and 9, are routed again from new guides.
+source $project_root/flow/eco_pin_splits.tcl
 source $project_root/flow/eco_unroute.tcl
 
 # Detailed route
-# On routes 3 and 6 the router stopped with DRT-1231, a pin of an untouched
-# flop without an access point. scripts/eco_route.sh then starts this stage
-# again with that flop's nets unrouted, in a new session, since a session
-# in which detailed_route failed keeps none of the old wires.
+# Should the router still stop with DRT-1231, scripts/eco_route.sh starts
+# this stage again with that instance's nets unrouted, in a new session,
+# since a session in which detailed_route failed keeps none of the old
+# wires.
 # It ends after the first stubborn-tiles pass, as in route.tcl.
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter 13
 check_antennas -report_file $report_dir/eco_antennas.txt
