@@ -189,6 +189,91 @@ it again, which ran iteration 0 to 8,568 faults in 45 minutes on 4 threads.
 That try was stopped at iteration 1 to leave route 9's router the memory, so
 the ECO's end on route 7 was not seen.
 
+The cause of DRT-1231
+---------------------
+
+The router's source (``FlexDRWorker::initNet_term_helper``) raises DRT-1231
+when a window takes in a pin of a net but none of that pin's access points
+lies inside the window. It finds a routed net's pins from the ends of its
+wires inside the window. The router cuts every wire where it crosses a
+window's edge, and window edges lie on the global-routing cell lines (every
+0.57 um here). A routed database read in a new session keeps those cut
+points. Both stops were such a point: the wire of
+``u_south_chain/g_column[1].u_slice/_0375_`` was cut at x = 188.670 um, on
+a cell line that crosses the 0.123 um M2 stub of the flop's SI pin
+(188.549 to 188.672 um), with its access point at x = 188.577 um on the
+other side. The same held at the D pin of
+``u_dispatcher/g_mask_word[6].word_value[35]$_DFF_P_`` (x = 21.090 um).
+Iteration 2 edges its 7-cell windows on the cell lines 2, 9, 16 and so on,
+and that line was one of them.
+
+A probe over ``5_route.odb`` listed every net with an M1 or M2 wire point or
+a V1 or V2 via exactly on a cell line inside one of its pins' boxes: 48 nets,
+both stopping nets among them, 43 of the points on the lines of iteration
+2's windows. ``flow/eco_pin_splits.tcl`` (commit 778fc9b) now unroutes those
+nets before the ECO's detailed route, so that they are routed again from
+new guides; on the ECO's repair database it found 47.
+
+ECO round 1
+-----------
+
+With that step the ECO's detailed route ran through in its first try, in
+1 h 17 min on 12 threads with a peak of 40.7 GB (its stubborn-tiles passes
+start at iteration 8 here):
+
+==========  ==========  ========
+Iteration   Faults      Time
+==========  ==========  ========
+0           2,563       17 min
+1           1,470       17 min
+2           1,396       8 min
+3           93          8 min
+4 to 7      37 to 31    5 min
+8           10          14 min
+9 to 12     10 to 9     5 min
+13          7           4 min
+==========  ==========  ========
+
+Seven faults are left, each an M3 wire against an M3 pad of a supply via
+stack under an M6 strap (4 shorts, 3 spacing faults). Five of them lie
+within 21 um of the west edge, where the stream pins are packed, for
+example ``u_dispatcher/_3490_`` against VSS at (3.960, 117.163) um.
+
+The filled and streamed top of round 1 (``make build/flow/polar_top/6_final.gds``
+with ``TOP_FINAL_SOURCE = 5_eco``) went through ``make signoff-top`` on 8
+jobs. Setup and hold are met in every mode and corner, timed on the
+partition's views:
+
+=======  =======  ===========  ===========
+Mode     Corner   Setup        Hold
+=======  =======  ===========  ===========
+func     SS       +58.1 ps     +10.7 ps
+func     TT       +211.1 ps    +13.2 ps
+func     FF       +273.3 ps    +9.6 ps
+shift    SS       +760.9 ps    +10.7 ps
+shift    TT       +846.4 ps    +12.3 ps
+shift    FF       +888.7 ps    +9.6 ps
+=======  =======  ===========  ===========
+
+mbist equals func. The slack check failed only on its pending row, which
+no longer had anything to hold, and so did goals (200,470 um2 against at
+most 202,000 um2). drc passed on the 410 windows that it drew of 2,046;
+mutants, ir, clocks, crossings and the other checks passed too, and record
+failed on the figures recorded for route 7. The run took 69 minutes. electrical stays open: 6 pins over the
+slew limit at SS and 4 at TT and FF, worst ``wire13551/A`` at 498 ps at SS
+(sign-off and the flow's own report agree). The
+repair had put a BUFx2 (``wire23318``) to drive that wire buffer's input
+net, which is routed over 228 um, judging the new net by wire-load models, which count no wire
+(EST-0027). lvs stays open on the four shorts.
+
+Flat timing of round 1 (``make flat-timing``) meets setup everywhere
+(+2.4 ps at SS in func) but misses hold in func at FF by 1.8 ps on 11
+endpoints, all ``result_seen`` flops of the north chain's column 1 fed from
+partition 5's ``result_data`` outputs. On those paths the partition's fast
+view gives 237 ps from its clock pin to the output, where the flat netlist
+gives 230 ps, and the flow's view had left more than its 10 ps margin
+there.
+
 Not done
 --------
 
