@@ -219,11 +219,11 @@ signoff-part: $(PART)/6_final.gds
 
 # top clock tree, routing and GDS
 .PHONY: cts-top route-top eco-top gds-top signoff-top
-TOP_FINAL_SOURCE ?= 5_eco
+TOP_FINAL_SOURCE ?= 5_eco2
 
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
-eco-top: $(TOP)/5_eco.odb
+eco-top: $(TOP)/5_eco2.odb
 gds-top: $(TOP)/6_final.gds
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/top/cts.tcl flow/top/exceptions.tcl
@@ -250,6 +250,19 @@ $(TOP)/5_2_eco_repair.odb: $(TOP)/5_route.odb flow/top/eco.tcl flow/top/exceptio
 $(TOP)/5_eco.odb: $(TOP)/5_2_eco_repair.odb flow/top/eco_route.tcl flow/top/exceptions.tcl flow/eco_unroute.tcl \
 		flow/eco_pin_splits.tcl scripts/eco_route.sh
 	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) scripts/eco_route.sh $(TOP)/logs/5_eco.log 0 \
+		env $(ROUTE_STAGE) flow/top/eco_route.tcl
+	$(STAMPS) record $@
+
+# The second round repairs on the first round's extracted wires and routes
+# the nets of the faults that its router left.
+$(TOP)/5_4_eco2_repair.odb: $(TOP)/5_eco.odb flow/top/eco.tcl flow/top/exceptions.tcl
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) ECO_ROUND=2 $(STAGE) flow/top/eco.tcl 2>&1 | \
+		tee $(TOP)/logs/5_4_eco2_repair.log
+	$(STAMPS) record $@
+
+$(TOP)/5_eco2.odb: $(TOP)/5_4_eco2_repair.odb flow/top/eco_route.tcl flow/top/exceptions.tcl flow/eco_unroute.tcl \
+		flow/eco_pin_splits.tcl scripts/eco_route.sh
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) ECO_ROUND=2 scripts/eco_route.sh $(TOP)/logs/5_eco2.log 0 \
 		env $(ROUTE_STAGE) flow/top/eco_route.tcl
 	$(STAMPS) record $@
 

@@ -3,12 +3,23 @@ source $::env(PROJECT_ROOT)/flow/setup.tcl
 foreach corner $corners {
     read_liberty -corner $corner $::env(PART_VIEWS)/polar_part_$corner.lib
 }
-read_db $build_dir/5_route.odb
+
+# Rounds
+# The second round (ECO_ROUND=2) repairs on the first round's extracted
+# wires and routes the nets of the faults that the first round's router
+# left.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+    lassign {5_route 5_2_eco_repair route_drc.rpt} eco_source eco_repair eco_drc
+} else {
+    lassign {5_eco 5_4_eco2_repair eco_drc.rpt} eco_source eco_repair eco_drc
+}
+read_db $build_dir/$eco_source.odb
 set ::clock_tree_built 1
 set_wire_models
 set_cell_limits
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_route.spef
+    read_spef -corner $corner $build_dir/$eco_source.spef
 }
 
 # The port budgets' reference register is chosen on these parasitics
@@ -16,6 +27,15 @@ read_constraints $project_root/flow/top/flow.sdc
 relax_test_pins
 source $project_root/flow/top/exceptions.tcl
 set_propagated_clock [all_clocks]
+# Flat timing of route 9's first round read hold from partition 5's
+# result_data outputs into the north chain's result_seen flops 11.6 ps
+# worse than the partition's fast view did (-1.8 ps flat, where the view
+# left more than the 10 ps margin). From the second round on, the
+# partitions' arcs take an early derate of 0.90 in place of 0.95 in the
+# repair, about 12 ps less on their 237 ps clock-to-output.
+if {$eco_round > 1} {
+    set_timing_derate -early 0.90 -cell_delay [get_cells u_part*]
+}
 # The resizer finds the slew misses on these parasitics (885 nets on route
 # 2, where sign-off counted 915 pins), and estimates the nets that it
 # changes from wire-load models (EST-0027). Told to take detailed-routing
@@ -33,6 +53,17 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+
+# The nets that the repair made have no extracted wires, and the resizer
+# judges them by wire-load models, which count no wire. On route 9 the
+# first round put a BUFx2 on a wire buffer's 228 um input net, whose slew
+# then came out at 498 ps. From the second round on, with every net
+# estimated from placement, slew and capacitance are repaired once more,
+# with the global route's margin.
+if {$eco_round > 1} {
+    estimate_parasitics -placement
+    repair_design -slew_margin 20 -cap_margin 20
+}
 
 # Only new and resized cells move in legalisation: the others are locked
 # around it, so that their nets keep their wires. In the first ECO run the
@@ -80,7 +111,7 @@ foreach inst [$block getInsts] {
 
 # Nets in the detailed router's last violations are routed again too,
 # since another pass over the same wires left them in place.
-set drc_report [open $report_dir/route_drc.rpt]
+set drc_report [open $report_dir/$eco_drc]
 foreach line [split [read $drc_report] "\n"] {
     if {![regexp {srcs:(.*)} $line -> sources]} {
         continue
@@ -104,4 +135,4 @@ dict for {name net} $touched {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-write_db $build_dir/5_2_eco_repair.odb
+write_db $build_dir/$eco_repair.odb

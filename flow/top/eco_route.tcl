@@ -5,7 +5,13 @@ source $::env(PROJECT_ROOT)/flow/setup.tcl
 foreach corner $corners {
     read_liberty -corner $corner $::env(PART_VIEWS)/polar_part_$corner.lib
 }
-read_db $build_dir/5_2_eco_repair.odb
+# ECO_ROUND=2 routes the second round's repair (eco.tcl).
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1} {
+    lassign {5_4_eco2_repair 5_eco2 eco2} eco_repair eco_output eco_report
+} else {
+    lassign {5_2_eco_repair 5_eco eco} eco_repair eco_output eco_report
+}
+read_db $build_dir/$eco_repair.odb
 set ::clock_tree_built 1
 set_wire_models
 set_cell_limits
@@ -23,24 +29,24 @@ source $project_root/flow/eco_unroute.tcl
 # since a session in which detailed_route failed keeps none of the old
 # wires.
 # It ends after the first stubborn-tiles pass, as in route.tcl.
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter 13
-check_antennas -report_file $report_dir/eco_antennas.txt
+detailed_route -output_drc $report_dir/${eco_report}_drc.rpt -verbose 1 -droute_end_iter 13
+check_antennas -report_file $report_dir/${eco_report}_antennas.txt
 global_connect
 
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$eco_output.odb
 
 # Timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
+write_spef $build_dir/$eco_output.spef
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_eco.spef
+    read_spef -corner $corner $build_dir/$eco_output.spef
 }
 read_constraints $project_root/flow/top/flow.sdc
 relax_test_pins
 source $project_root/flow/top/exceptions.tcl
 set_propagated_clock [all_clocks]
-sta::redirect_file_begin $report_dir/eco_summary.txt
+sta::redirect_file_begin $report_dir/${eco_report}_summary.txt
 foreach corner $corners {
     puts "corner $corner"
     report_checks -path_delay max -scenes $corner -format slack_only
