@@ -59,3 +59,5 @@ top_route8,polar_top,global route,0.045,0.0,0.013,0,,153977,"18 extra rounds, 78
 top_route8,polar_top,detailed route,,,,0,55,153977,"12 threads: 55 faults after 8 passes in 1 h 18 min (route 7: 79 after 1 h 52 min at 8); killed by the kernel at 49 GB in the first stubborn-tiles pass; ROUTE_CORES back to 8"
 top_route9,polar_top,global route,-0.074,-0.074,0.013,0,,153690,"route 8's flow on the partition's final views; 28 extra rounds, 788,408 um; the setup figure is scan_in[14] under the flow's core-speed scan budget, which sign-off does not apply; next endpoint met"
 top_route9,polar_top,detailed route,0.061,0.0,-0.015,0,18,154020,"8 threads killed for memory in iteration 13 at 59 faults; 12 threads with -droute_end_iter 13 and swap: 18 faults (signal to VDD/VSS) in 2 h 8 min, 48 GB resident and about 26 GB in swap; flow SDC on extracted parasitics, 7 slew pins over (446 ps)"
+top_route9,polar_top,ECO round 1,0.062,0.0,0.0096,0,7,154025,"47 nets cut on a pin at a cell line routed again first: no DRT-1231; 1 h 17 min on 12 threads, peak 40.7 GB; sign-off: setup +58.1 ps SS, hold +9.6 ps FF, 6 slew pins (498 ps); flat hold -1.8 ps at FF"
+top_route9,polar_top,ECO round 2,0.062,0.0,0.0095,0,4,154042,"204 hold buffers with the partitions' arcs at early 0.90, slew repaired again on placement estimates; 1 h 24 min on 12 threads, peak 24.8 GB; sign-off: setup +54.4 ps SS, hold +9.5 ps FF, 4 slew pins (392 ps), 2 shorts; flat timing met in all nine sessions"

@@ -274,10 +274,115 @@ view gives 237 ps from its clock pin to the output, where the flat netlist
 gives 230 ps, and the flow's view had left more than its 10 ps margin
 there.
 
+ECO round 2
+-----------
+
+The second round (commit 3b5b714) starts from round 1's database and its
+extracted wires. It unroutes the nets of round 1's 7 faults, repairs slew
+once more on placement estimates after the repair on extracted wires, and
+repairs hold with the partitions' arcs at an early derate of 0.90 in place
+of 0.95, for the gap between the partition's fast view and flat timing. Its
+repair put 4 buffers on 6 slew nets on the extracted wires, 204 hold
+buffers on 181 endpoints, and 7 buffers on 5 nets on placement estimates,
+and gave 432 nets to route again; 34 more were cut on a pin at a cell line.
+Its detailed route ran through in its first try, in 1 h 24 min on 12
+threads beside the sign-off and flat-timing runs of round 1, with a peak of
+24.8 GB:
+
+==========  ==========  ========
+Iteration   Faults      Time
+==========  ==========  ========
+0           2,105       24 min
+1           1,167       22 min
+2           1,117       8 min
+3           49          8 min
+4 to 6      32 to 31    7 min
+7           5           11 min
+8 to 11     5 to 4      5 min
+==========  ==========  ========
+
+The router ended after iteration 11 (it logged iterations 12 and 13 as
+skipped) with 4 faults:
+the shorts of ``net17955`` to VDD at (3.276, 129.853) um and of
+``u_dispatcher/_3490_`` to VSS at (3.960, 117.163) um, and spacing faults
+of ``net11159`` and ``net20566`` to VSS at x = 20.1 and 20.4 um, all on M3
+against the pads of the supply via stacks under the straps nearest the west
+edge. Two slew pins are left in the flow's report, ``place11221/A`` at 392
+ps and ``wire13648/A`` at 378 ps, each the far end of a wire buffer's net
+routed over 291 and 273 um and driven by a BUFx12f and a BUFx6f. Neither
+net was split in either round, and their slews stayed as in round 1
+(392 and 378 ps). Both nets date from before detailed routing.
+
+Flat timing of round 2 (``make flat-timing`` on the filled and streamed
+top of ``5_eco2``, both netlists with their SPEF) meets setup and hold in
+all nine sessions. mbist gives the same figures as func:
+
+=======  =======  ===========  ===========
+Mode     Corner   Setup        Hold
+=======  =======  ===========  ===========
+func     SS       +2.4 ps      +10.7 ps
+func     TT       +200.0 ps    +13.3 ps
+func     FF       +258.9 ps    +9.4 ps
+shift    SS       +758.7 ps    +33.3 ps
+shift    TT       +875.6 ps    +21.7 ps
+shift    FF       +935.7 ps    +11.9 ps
+=======  =======  ===========  ===========
+
+Round 1's hold miss of 1.8 ps at FF is now +9.4 ps. Setup at SS is +2.4
+ps, as in round 1, on a path inside partition 1
+(``g_path[4].u_path/leaf_llr[7]`` to ``u_metric_sort/path_metric[32]``),
+the partition's own margin in its flat timing alone.
+
+Sign-off of round 2
+-------------------
+
+``signoff run signoff/polar_top.toml -j 6 --record`` (commit 3b5b714, 69
+minutes) on the filled and streamed top of ``5_eco2``:
+
+=======  =======  ===========  ===========  ================
+Mode     Corner   Setup        Hold         Slew pins over
+=======  =======  ===========  ===========  ================
+func     SS       +54.4 ps     +10.7 ps     4 (392 ps)
+func     TT       +211.4 ps    +13.3 ps     2
+func     FF       +271.3 ps    +9.5 ps      2
+shift    SS       +761.1 ps    +9.6 ps      4
+shift    TT       +846.5 ps    +12.9 ps     2
+shift    FF       +888.8 ps    +9.5 ps      2
+=======  =======  ===========  ===========  ================
+
+mbist equals func. The verdict was SIGNOFF FAIL with 24 checks passing:
+
+- slack and goals failed only on their pending rows, which had nothing left
+  to hold (the die is 200,470 um2 against at most 202,000 um2);
+- electrical is open on the 4 slew pins at SS: ``place11221/A`` (392 ps),
+  ``wire13648/A`` (378 ps) and two row-slice outputs in the north chain's
+  column 3 (``_1261_/Y`` at 328 ps, ``_1275_/Y`` at 323 ps);
+- routing is open on the router's 4 faults and lvs on their 2 shorts;
+- drc passed on the 410 windows that it drew of 2,046; ir passed at 1.31%
+  on VDD and 1.37% on VSS (at most 1.8%, macro power from the fakeram
+  Liberty, an estimate); power gave 280.5 mW on the workload at TT;
+  mutants 26 of 30 and 16 of 20; coverage 99.2% of lines and 96.6% of
+  branches; bench 17 of 17;
+- the run recorded its figures in ``runs/signoff.csv``.
+
+The pending list then holds only electrical, routing and lvs, each with
+these figures.
+
+Causes left, and next steps
+---------------------------
+
+The 4 faults lie on M3 next to the pads that the supply's via stacks leave
+on M3 at every rail under the straps 4, 15 and 20 um from the west edge,
+where the stream pins enter. Every round of the
+router has left some there (18, 7, 4), so rerouting alone does not reach
+them. Spreading those pins, or keeping the straps' via stacks out of the
+pin rows, changes the floorplan and needs the top to be placed and routed
+again. The two long slew nets want a buffer at their middle; neither
+resizer pass split them, on extracted wires or on estimates.
+
 Not done
 --------
 
-The ECO's third try had not finished at the time of this record, so route 9
-has no final database, sign-off run, flat timing or gate-level check. The
-sign-off run without the ECO had not finished its drc, power and mutants
-checks either.
+No third ECO round was run, and the floorplan was not changed for the
+faults. The gate-level checks, power reports and hand-off views of round
+2's top are recorded in ``runs/checks_route9.rst``.
