@@ -187,9 +187,9 @@ the latest branch as built. Delay that every tap below a trunk point lacks is
 put once on that trunk point, where it is common to all of them, then each tap
 and each branch takes the rest. A partition counts as a branch whose arrival is
 its ``clk`` pin plus its own mean register latency, so a partition pin is
-reached earlier than the top's registers by that latency. On route 7 the
-common target came to 785.2 ps at the slow corner, with these partition
-latencies from the views of the signed-off partition:
+reached earlier than the top's registers by that latency. On route 9 the
+common target came to 732.7 ps at the slow corner, with these partition
+latencies from the views of the signed-off partition (run part_outline1):
 
 .. list-table:: Mean register clock latency of polar_part from its clk pin
    :header-rows: 1
@@ -199,13 +199,13 @@ latencies from the views of the signed-off partition:
      - Latency
      - View
    * - slow
-     - 272.4 ps
+     - 268.6 ps
      - ``polar_part_slow.latency``
    * - typical
-     - 205.0 ps
+     - 201.8 ps
      - ``polar_part_typical.latency``
    * - fast
-     - 166.6 ps
+     - 163.6 ps
      - ``polar_part_fast.latency``
 
 These files are written with the partition's views, and the top's clock stage
@@ -384,10 +384,13 @@ The block has 16 scan chains from ``scan_in`` to ``scan_out``. They are
 stitched after synthesis. Each chain but the last runs through top flops, then
 through whole partition chains, then through top flops again, and the last holds
 top flops only. The lengths
-below are those that ``scripts/scan_shift.py`` traced and shifted on route 7's
-final netlists, where all 16 chains shifted 3,542 cycles without a mismatch.
+below are those that ``scripts/scan_shift.py`` traced and shifted on route 9's
+final netlists (after its two ECO rounds), where all 16 chains shifted 3,542
+cycles without a mismatch (runs/checks_route9.rst). The partition chains on
+each were read on route 7's netlist, whose chains had the same lengths but
+for chain 14.
 
-.. list-table:: Scan chains of route 7
+.. list-table:: Scan chains of route 9
    :header-rows: 1
    :widths: 12 12 16 60
 
@@ -440,8 +443,8 @@ final netlists, where all 16 chains shifted 3,542 cycles without a mismatch.
      - inverted
      - ``u_part7``, ``u_part3`` (one each)
    * - 14
-     - 3,277
-     - inverted
+     - 3,278
+     - true
      - ``u_part3`` (three)
    * - 15
      - 81
@@ -597,25 +600,27 @@ unless done is 1.
 The table follows from the RTL of the TAP and the segment. The top bench's
 ``tap_bist`` run makes the same scans and measures the path length in TCK
 cycles with a marker bit: 8 with every SIB closed, 17 with one partition's SIB
-open and 29 with its nested SIB as well. On route 7's final netlists each
+open and 29 with its nested SIB as well. On route 9's final netlists each
 partition's BIST passed reached alone through its own SIB, and all eight
 together (paths of 80 and 176), and a run with a faulty partial-sum memory in
-partition 3 reported that partition and diagnosis bit 10 (runs/checks_route7.rst).
+partition 3 reported that partition and diagnosis bit 10 (runs/checks_route9.rst).
 
 
 Known limitations
 -----------------
 
-* The top is not signed off. Route 7, without its ECO, left setup at -24.9 ps on
-  one endpoint at SS, hold misses of up to -20.5 ps, most of them at scan
-  inputs, and 512 pins over the slew limit at SS (Top route 7, Sign-off run).
+* The top is not signed off. Route 9 after its two ECO rounds meets setup and
+  hold in every mode and corner, in sign-off and in flat timing, but its
+  router left 4 faults on M3 against the supply's via stacks within 21 um of
+  the west edge (2 of them shorts to VDD and VSS), and 4 pins are over the
+  slew limit at SS, 392 ps worst (Top route 9, Sign-off of round 2).
 * Every timing figure through a macro and every power or IR figure that
   includes macro power is an estimate.
 * The GDS has no SRAM layout, so DRC and LVS of the block cover the SRAMs only
   as empty cells.
 * The bump pads are modelled as landing on their own net's M9 fingers only. M9
   cannot draw that, so the chip's bump layer must.
-* The scan chains of route 7 are unbalanced, from 81 to 3,286 flops, so a shift
+* The scan chains of route 9 are unbalanced, from 81 to 3,286 flops, so a shift
   takes as long as the longest chain.
 * A descriptor for a partition whose BIST is pending or running stops the LLR
   stream until the BIST ends, unless software has cleared that partition's

@@ -366,7 +366,8 @@ mbist equals func. The verdict was SIGNOFF FAIL with 24 checks passing:
 - the run recorded its figures in ``runs/signoff.csv``.
 
 The pending list then holds only electrical, routing and lvs, each with
-these figures.
+these figures. ``runs/top_route9_eco.png`` shows round 2's top before fill
+(partitions in blue, standard cells in grey, straps in orange).
 
 Causes left, and next steps
 ---------------------------

@@ -1,0 +1,86 @@
+Gate-level checks and hand-off views of route 9's final top
+============================================================
+
+These ran on route 9's top after its two ECO rounds (``6_final`` from
+``5_eco2``, commit 3b5b714, runs/top_route9.rst) and the signed-off
+partition of run part_outline1, with the recipes of ``make gatelevel``,
+``make handoff`` and ``make power-reports``. Figures that rest on the SRAMs'
+typical-only view or the macro power figures are estimates.
+
+Gate-level checks
+-----------------
+
+``make gatelevel`` (``scripts/gatelevel.sh`` on 3 threads, 68 minutes, all
+24 steps passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Scan shift, partition
+     - 4 chains, 1,203 cycles, no mismatch and no unknown bit
+   * - Scan shift, top
+     - 16 chains, 3,542 cycles, no mismatch and no unknown bit
+   * - BIST, partition alone
+     - every macro passed its March test; with a faulty ``path2`` model the
+       run fails and names it (diagnosis bit 2)
+   * - BIST through the TAP, each partition alone
+     - partitions 0 to 7 each pass, reached through their own segment
+       insertion bit with the other seven closed; IJTAG paths of 8, 17, 29
+       and 8 TCK cycles (all closed, its SIB open, its nested SIB open,
+       closed again), so the closed partitions are bypassed
+   * - BIST through the TAP, all eight
+     - passes with every SIB open, paths of 8, 80, 176 and 8 TCK cycles
+   * - BIST with a faulty macro
+     - with faulty path-memory 5 and sum-memory models in partition 3 the
+       run fails and names ``partition 3 reports macro sum faulty
+       (diagnosis bit 10)``
+   * - Power ratios (TT, standard cells, estimate)
+     - idle 5.94% and partial load 23.79% of full load (at most 15% and
+       40%); 4.354, 17.431 and 73.282 mW, every one of 1,582,126 pins
+       annotated
+   * - Clock gating
+     - 98.95% of the partition's flops, 98.84% of the whole top's 37,361,
+       97.06% of the top's own
+   * - Vt mix
+     - SLVT 19.72% of the partition's cells, 18.91% of the whole top's
+       437,043, 10.33% of the top's own
+
+The first top BIST step, which builds the gate-level bench, took 36 minutes;
+each later BIST case ran in 1 to 4 s.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote GDS, LEF, Liberty at SS, TT and FF (one session a
+corner, no driving cell on the clocks), netlist, SPEF and one stand-alone
+SDC per mode for both levels under ``build/handoff/`` in 13 minutes, and
+``scripts/check_handoff.py`` read them back and passed:
+
+==========  ===========================  ==============================
+Level       Signal pins                  Clock to output, SS / TT / FF
+==========  ===========================  ==============================
+polar_part  157 in LEF, netlist and      201.0 / 140.4 / 106.0 ps
+            each Liberty                 (``bist_clock_request``)
+polar_top   1,296                        886.5 / 648.6 / 509.9 ps
+                                         (``llr_tready``)
+==========  ===========================  ==============================
+
+Each Liberty loaded in sta and timed one input and one output path, and
+each mode's SDC was read alone with its clocks (2 at the partition, 3 at the
+top).
+
+Floorplan
+---------
+
+``scripts/check_floorplan.tcl`` on the final partition database
+(``DATABASE=build/flow/polar_part/6_final.odb``) passed: core 133.92 um
+square at 54.3% utilisation, the macro columns and their orientation,
+signal pins on the south edge on M5 at most with the supplies on M6 straps,
+the routing layers, and four chains of 945 to 947 flops. The script covers the partition only. On the
+final top the eight partitions were read from ``6_final.odb`` by a one-off
+probe, not by a check of the project: they stand 136.08 um square in two
+rows of four, with channels of 12.0 um between them, a spine of 12.0 um
+between the rows, and a west and south margin of 24 um, on a die of
+616.68 x 325.08 um.
