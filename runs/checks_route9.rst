@@ -84,3 +84,32 @@ probe, not by a check of the project: they stand 136.08 um square in two
 rows of four, with channels of 12.0 um between them, a spine of 12.0 um
 between the rows, and a west and south margin of 24 um, on a die of
 616.68 x 325.08 um.
+
+Power reports
+-------------
+
+``make power-reports`` (``scripts/power_reports.py``, 38 minutes) on the final
+netlists, the top's typical SPEF and the partition SPEF on all eight
+instances, at TT, with the activity of ``make gatelevel`` and one more
+gate-level run with the passing bus toggling. Every one of 1,582,126 pins was
+annotated in each run. All figures are estimates:
+
+============================  ==============  ==============  ==============
+Workload                      Standard cells  Macros          Total
+============================  ==============  ==============  ==============
+Idle                          4.355 mW        11.520 mW       15.875 mW
+Partial load (2 of 8 busy)    17.436 mW       16.409 mW       33.845 mW
+Full load                     73.285 mW       37.090 mW       110.375 mW
+Full load, bus toggling (IR)  88.572 mW       37.090 mW       125.662 mW
+============================  ==============  ==============  ==============
+
+Idle is 5.94% and partial load 23.79% of full load in standard cells, with
+the passing bus quiet (at most 15% and 40%). At full load the top's own
+cells take 3.242 mW (2.559 mW of it in clock nets) and each partition 8.59
+to 8.89 mW. The macro figures weight 2.0 and 0.15 mW (128x64) and 1.6 and
+0.12 mW (256x32) by each macro's enable duty in the run: 18.68% and 14.57%
+mean duty at full load. The fakeram Liberty view would give 193.5 mW for the
+macros and is not used. The enable check (``tb/sram_enable_check.sv``, bound
+into the RTL bench for the same workloads) found no enable without a write
+or a used read: 0 of 305,625 enabled cycles at full load, 0 of 89,073 in
+partial load and 0 of 0 in idle.
