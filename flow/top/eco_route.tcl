@@ -5,8 +5,12 @@ source $::env(PROJECT_ROOT)/flow/setup.tcl
 foreach corner $corners {
     read_liberty -corner $corner $::env(PART_VIEWS)/polar_part_$corner.lib
 }
-# ECO_ROUND=2 routes the second round's repair (eco.tcl).
-if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1} {
+# ECO_ROUND=2, 3 and 4 route the later rounds' repairs (eco.tcl).
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 3} {
+    lassign {5_8_eco4_repair 5_eco4 eco4} eco_repair eco_output eco_report
+} elseif {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 2} {
+    lassign {5_6_eco3_repair 5_eco3 eco3} eco_repair eco_output eco_report
+} elseif {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1} {
     lassign {5_4_eco2_repair 5_eco2 eco2} eco_repair eco_output eco_report
 } else {
     lassign {5_2_eco_repair 5_eco eco} eco_repair eco_output eco_report
