@@ -386,9 +386,8 @@ power-reports: $(PART)/6_final.odb $(TOP)/6_final.odb
 		--part-spef $(PART)/views/polar_part_typical.spef $(TOP)/6_final.v $(PART)/6_final.v
 
 # Every level from the sources to GDS, sign-off of each, then the own
-# checks on the final netlists
+# checks on the final netlists. They hang on the final databases and views
+# alone, so make -j runs them side by side, the longest first.
 .PHONY: signoff
 signoff:
-	$(MAKE) signoff-part views-part
-	$(MAKE) signoff-top
-	$(MAKE) flat-timing-part flat-timing gatelevel
+	$(MAKE) views-part signoff-top gatelevel signoff-part flat-timing flat-timing-part

@@ -283,7 +283,11 @@ Power grid and bumps
 The block has one supply pair, VDD and VSS, at 0.7 V typical. The top grid has
 M1 and M2 rails, M7 straps every 5.4 um that also reach down to the partitions'
 M6 power pins, and M8 and M9 fingers of 1.5 um that alternate VDD and VSS every
-2.5 um across the whole block.
+2.5 um across the whole block. Each rail meets every strap of its net through an
+M2-M7 via stack. Four of those stacks are left out in the west channel, where
+the router could not keep signal wires clear of their M3 pads (at x = 3.1, 4.1
+and 20.3 um). Their rails keep the stacks at the other straps, and the top's
+sign-off drop (1.31% on VDD and 1.37% on VSS, an estimate) includes the change.
 
 The chip feeds the M9 fingers from bumps on a 50 um pitch. The bump array is
 centred on the die and holds as many sites as fit with a 16 um pad inside the
@@ -609,11 +613,9 @@ partition 3 reported that partition and diagnosis bit 10 (runs/checks_route9.rst
 Known limitations
 -----------------
 
-* The top is not signed off. Route 9 after its two ECO rounds meets setup and
-  hold in every mode and corner, in sign-off and in flat timing, but its
-  router left 4 faults on M3 against the supply's via stacks within 21 um of
-  the west edge (2 of them shorts to VDD and VSS), and 4 pins are over the
-  slew limit at SS, 392 ps worst (Top route 9, Sign-off of round 2).
+* The top's sign-off rests on the SRAMs' typical-only timing view and the
+  fakeram Liberty power, so its timing, power and IR figures are estimates.
+  Its flat setup margin at SS is +2.4 ps, on a path inside partition 1.
 * Every timing figure through a macro and every power or IR figure that
   includes macro power is an estimate.
 * The GDS has no SRAM layout, so DRC and LVS of the block cover the SRAMs only

@@ -61,3 +61,7 @@ top_route9,polar_top,global route,-0.074,-0.074,0.013,0,,153690,"route 8's flow 
 top_route9,polar_top,detailed route,0.061,0.0,-0.015,0,18,154020,"8 threads killed for memory in iteration 13 at 59 faults; 12 threads with -droute_end_iter 13 and swap: 18 faults (signal to VDD/VSS) in 2 h 8 min, 48 GB resident and about 26 GB in swap; flow SDC on extracted parasitics, 7 slew pins over (446 ps)"
 top_route9,polar_top,ECO round 1,0.062,0.0,0.0096,0,7,154025,"47 nets cut on a pin at a cell line routed again first: no DRT-1231; 1 h 17 min on 12 threads, peak 40.7 GB; sign-off: setup +58.1 ps SS, hold +9.6 ps FF, 6 slew pins (498 ps); flat hold -1.8 ps at FF"
 top_route9,polar_top,ECO round 2,0.062,0.0,0.0095,0,4,154042,"204 hold buffers with the partitions' arcs at early 0.90, slew repaired again on placement estimates; 1 h 24 min on 12 threads, peak 24.8 GB; sign-off: setup +54.4 ps SS, hold +9.5 ps FF, 4 slew pins (392 ps), 2 shorts; flat timing met in all nine sessions"
+top_route9,polar_top,ECO round 3,0.062,0.0,0.0082,0,0,154043,"4 supply stacks removed ahead of the route, 2 path repeaters on the nets routed round partition 2, 14 nets routed again; 51 min on 12 threads, peak 20.9 GB; flow report: 2 slew pins (331 ps, INVx1 row-slice outputs)"
+top_route9,polar_top,ECO round 4,0.061,0.0,0.0095,0,0,154043,"3 INVx1 sized up to INVx2, 10 hold buffers, 26 nets routed again; 46 min on 12 threads, peak 21.1 GB; no slew pin in the flow report; trim stage found nothing more"
+top_route9,polar_top,sign-off,0.055,0.0,0.0095,0,0,154043,"signoff run --record on 5_trim's final top: SIGNOFF PASS, 29 checks; no slew pin over (300 ps worst at SS), routing and LVS clean, IR 1.31%/1.37%; flat timing met in all nine sessions (setup +2.4 ps SS, hold +8.9 ps FF)"
+top_route9,polar_top,trim of round 2 (fallback),,,,,0,154042,"trim alone on 5_eco2 in a scratch build: routing and lvs passed (only their pending rows failed), ir and slack passed, electrical open on round 2's 4 slew pins; stopped before drc and record once round 4 had passed"

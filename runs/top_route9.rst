@@ -369,21 +369,163 @@ The pending list then holds only electrical, routing and lvs, each with
 these figures. ``runs/top_route9_eco.png`` shows round 2's top before fill
 (partitions in blue, standard cells in grey, straps in orange).
 
-Causes left, and next steps
----------------------------
+Causes left after round 2
+-------------------------
 
 The 4 faults lie on M3 next to the pads that the supply's via stacks leave
 on M3 at every rail under the straps 4, 15 and 20 um from the west edge,
 where the stream pins enter. Every round of the
 router has left some there (18, 7, 4), so rerouting alone does not reach
-them. Spreading those pins, or keeping the straps' via stacks out of the
-pin rows, changes the floorplan and needs the top to be placed and routed
-again. The two long slew nets want a buffer at their middle; neither
+them. The two long slew nets want a buffer at their middle; neither
 resizer pass split them, on extracted wires or on estimates.
 
-Not done
---------
+ECO rounds 3 and 4, and the supply trim
+---------------------------------------
 
-No third ECO round was run, and the floorplan was not changed for the
-faults. The gate-level checks, power reports and hand-off views of round
-2's top are recorded in ``runs/checks_route9.rst``.
+Round 2's sign-off had left two classes that rerouting alone did not reach,
+each read from its paths and shapes:
+
+- The 4 faults lie on M3 between a signal wire and the M3 pad of an M2-M7
+  via stack, one of the stacks that tie each rail to every M7 strap of its
+  net. The stacks are arrays of seven cuts, so each leaves a pad about
+  0.5 um wide on M3 at every rail under a strap. The router's rounds had
+  left 18, 7 and then 4 such faults, all in the west channel.
+- ``place11221/A`` and ``wire13648/A`` are the far ends of two-pin nets from
+  the spine (y = 170 um) to the north chain (y = 309 um) whose pins are 141
+  and 144 um apart. Their wires go east round partition 2 and up on M7
+  along its east edge at x = 307.3 um, 291 and 273 um in all. The resizer
+  buffers along the straight line over the partition, so neither of its
+  passes split the wire that the router drew.
+
+Three scripted stages answer them (commit d00ac69):
+
+- ``flow/eco_supply_trim.tcl`` reads a router's violation report and, for
+  each fault between a supply net and a signal net on a routing layer,
+  removes the supply stack whose pad it names: the cuts V2 to V6 and the
+  M5 and M6 pads at that point. The rail keeps the stacks at its other
+  straps. The stage ``5_trim`` applies it after the last round and then
+  runs the router's checker (``drt::check_drc``) in a 4 um box round each
+  removed stack, in a session of its own, and fails on any fault there.
+  On round 2's database that check found the 4 faults before the trim and
+  none after it.
+- ``flow/eco_path_repeaters.tcl`` gives a two-pin net whose load is within
+  5% of the 320 ps limit on extracted wires, and whose wire is at least 1.5
+  times its pins' distance, a BUFx6f at the point of its wire as far from
+  the driver as from the load, moved 2 um out of any partition that it lies
+  over.
+- ``flow/eco_upsize.tcl`` (round 4) sizes up each standard cell whose own
+  output is within 5% of the limit to the next drive of its family and Vt.
+
+Round 3 (``ECO_ROUND=3``, from ``5_eco2``) removed the 4 stacks ahead of its
+route, put path repeaters on both long nets at (310.2, 237.4) and (310.2,
+238.8) um, in the channel east of partition 2, repaired 5 slew nets with
+2 buffers at a 5% margin and 1 hold endpoint with 1 buffer, and gave 14
+nets to route again, 30 more being cut on a pin at a cell line. Its
+detailed route ran through in its first try, in 51 minutes on 12 threads
+with a peak of 20.9 GB, and ended with no fault:
+
+==========  ==========  ========
+Iteration   Faults      Time
+==========  ==========  ========
+0           1,259       16 min
+1           777         16 min
+2           753         7 min
+3           7           7 min
+4 and 5     3           3 min
+6           0           4 min
+==========  ==========  ========
+
+On its extracted wires the flow's report gave setup +62.1 ps at SS, hold
++8.2 ps at FF (before the sign-off's own timing), and two pins over the
+slew limit: the row-slice inverters ``u_north_chain/g_column[3].u_slice/
+_1261_`` and ``_1275_`` at 330.9 and 323.3 ps. Both are INVx1 cells, each
+driving a partition's ``frame_in_data`` pin (25 fF). The resizer's
+``repair_design`` counted them (RSZ-0034) and changed neither, on
+extracted wires and on estimates alike. As INVx2 they come to 174.4 and
+167.8 ps on the same wires.
+
+Round 4 (``ECO_ROUND=4``, from ``5_eco3``) sized up ``_1261_``, ``_1275_``
+and their neighbour ``_1272_`` (309.0 ps) from INVx1 to INVx2, found no
+fault to trim and no detour to split, repaired 10 hold endpoints with 10
+buffers (the larger inverters are faster into the partitions'
+``frame_in_data`` pins), and gave 26 nets to route again. Its detailed
+route ran through in its first try in 46 minutes on 12 threads, with a
+peak of 21.1 GB, and ended with no fault. On its extracted wires the flow's
+report gave setup +60.7 ps at SS, hold +9.5 ps at FF and no pin over the
+slew limit. The trim stage (``5_trim``) then found no fault in round 4's
+report and removed nothing more, so the final top lacks the 4 stacks that
+round 3 removed (``eco3_trim_before.txt``), out of the grid's stacks at
+every rail and strap crossing.
+
+The trim alone was also tried on round 2's database, as a fallback, in a
+scratch build (``-D build=``): its sign-off run passed routing and lvs
+(failing only on their pending rows, which had nothing left to hold), ir,
+grid and slack, and left electrical open on round 2's 4 slew pins. That run
+was stopped before its drc and record checks had ended, once round 4 was
+routed.
+
+Sign-off of round 4
+-------------------
+
+``signoff run signoff/polar_top.toml -j 8 --record`` (commit d00ac69, 61
+minutes, with the pending list empty) on the filled and streamed top of
+``5_trim``:
+
+=======  =======  ===========  ===========  ==================
+Mode     Corner   Setup        Hold         Worst slew
+=======  =======  ===========  ===========  ==================
+func     SS       +54.7 ps     +14.7 ps     300 ps
+func     TT       +212.6 ps    +14.2 ps     274 ps
+func     FF       +274.1 ps    +9.5 ps      282 ps
+shift    SS       +761.1 ps    +11.0 ps     300 ps
+shift    TT       +846.5 ps    +14.0 ps     274 ps
+shift    FF       +888.8 ps    +9.5 ps      282 ps
+=======  =======  ===========  ===========  ==================
+
+mbist equals func. The verdict is SIGNOFF PASS with 29 checks passing:
+
+- electrical: no pin over the 320 ps limit in any mode or corner, against
+  4 at SS after round 2;
+- routing: 0 violations, opens or shorts on 38,385 signal nets; lvs: no
+  short or open, and every n-well reaches a tap;
+- drc: no fault on the 410 windows that the deck drew of 2,046;
+- ir: 1.31% on VDD and 1.37% on VSS (at most 1.8%, an estimate), as after
+  round 2, so the 4 stacks that round 3 removed do not show;
+- goals: 200,470 um2 against at most 202,000 um2, and 989.8 Mb/s against at
+  least 870;
+- power 280.5 mW on the workload at TT (macro power from the fakeram
+  Liberty, an estimate), mutants 26 of 30 and 16 of 20, coverage 99.2% of
+  lines and 96.6% of branches, bench 17 of 17 items.
+
+The run wrote its figures to ``runs/signoff.csv``. Flat timing
+(``make flat-timing``) on the same top meets setup and hold in all nine
+sessions:
+
+=======  =======  ===========  ===========
+Mode     Corner   Setup        Hold
+=======  =======  ===========  ===========
+func     SS       +2.4 ps      +14.7 ps
+func     TT       +200.6 ps    +14.2 ps
+func     FF       +259.4 ps    +8.9 ps
+shift    SS       +755.7 ps    +33.3 ps
+shift    TT       +875.6 ps    +21.7 ps
+shift    FF       +935.7 ps    +11.9 ps
+=======  =======  ===========  ===========
+
+mbist again equals func. The setup figure at SS is still the path inside
+partition 1. ``runs/top_route9_final.png`` shows the final top before fill
+(partitions in blue, standard cells in grey, straps in orange).
+
+Not checked
+-----------
+
+- The flow's stages from synthesis to round 2 were not run again after
+  rounds 3 and 4 were added, since their recipes did not change. Their
+  content stamps were recorded again by hand for the comment and branch
+  lines that the new rounds added to ``eco.tcl`` and ``eco_route.tcl``.
+- No project check measures the top's channel and spine widths. They were
+  read as 12.0 um by a one-off probe on round 2's database, and rounds 3
+  and 4 moved no partition.
+- The removed stacks were checked by the router's checker in their boxes
+  and by the sign-off's routing, lvs, grid and ir checks, not by a check of
+  the grid's own.
