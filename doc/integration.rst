@@ -389,7 +389,7 @@ stitched after synthesis. Each chain but the last runs through top flops, then
 through whole partition chains, then through top flops again, and the last holds
 top flops only. The lengths
 below are those that ``scripts/scan_shift.py`` traced and shifted on route 9's
-final netlists (after its two ECO rounds), where all 16 chains shifted 3,542
+final netlists (after its four ECO rounds), where all 16 chains shifted 3,542
 cycles without a mismatch (runs/checks_route9.rst). The partition chains on
 each were read on route 7's netlist, whose chains had the same lengths but
 for chain 14.

@@ -1,17 +1,22 @@
 Gate-level checks and hand-off views of route 9's final top
 ============================================================
 
-These ran on route 9's top after its two ECO rounds (``6_final`` from
-``5_eco2``, commit 3b5b714, runs/top_route9.rst) and the signed-off
-partition of run part_outline1, with the recipes of ``make gatelevel``,
-``make handoff`` and ``make power-reports``. Figures that rest on the SRAMs'
-typical-only view or the macro power figures are estimates.
+These ran on route 9's final top after its four ECO rounds and the supply
+trim (``6_final`` from ``5_trim``, commit d00ac69, runs/top_route9.rst) and
+the signed-off partition of run part_outline1, with the recipes of ``make
+gatelevel``, ``make handoff`` and ``make power-reports``. The gate-level
+checks are those of ``make -j3 signoff`` at the release commit 1fab8be
+(doc/release.rst). The same checks on round 2's top, at commit 3b5b714, gave
+the same figures to the last digit shown, except where a figure of round 2
+is given below. Figures that rest on the SRAMs' typical-only view or the
+macro power figures are estimates.
 
 Gate-level checks
 -----------------
 
-``make gatelevel`` (``scripts/gatelevel.sh`` on 3 threads, 68 minutes, all
-24 steps passed):
+``make gatelevel`` (``scripts/gatelevel.sh`` on 3 threads, all 24 steps
+passed, in 95 minutes beside the two sign-off runs and flat timing; 68
+minutes on round 2's top with less beside it):
 
 .. list-table::
    :header-rows: 1
@@ -38,16 +43,17 @@ Gate-level checks
        (diagnosis bit 10)``
    * - Power ratios (TT, standard cells, estimate)
      - idle 5.94% and partial load 23.79% of full load (at most 15% and
-       40%); 4.354, 17.431 and 73.282 mW, every one of 1,582,126 pins
-       annotated
+       40%); 4.355, 17.432 and 73.283 mW, every one of 1,582,156 pins
+       annotated (round 2: 4.354, 17.431 and 73.282 mW)
    * - Clock gating
      - 98.95% of the partition's flops, 98.84% of the whole top's 37,361,
        97.06% of the top's own
    * - Vt mix
      - SLVT 19.72% of the partition's cells, 18.91% of the whole top's
-       437,043, 10.33% of the top's own
+       437,058, 10.33% of the top's own
 
-The first top BIST step, which builds the gate-level bench, took 36 minutes;
+The first top BIST step, which builds the gate-level bench, took 54 minutes
+beside the sign-off runs (36 minutes on round 2's top);
 each later BIST case ran in 1 to 4 s.
 
 Hand-off views
@@ -55,7 +61,8 @@ Hand-off views
 
 ``make handoff`` wrote GDS, LEF, Liberty at SS, TT and FF (one session a
 corner, no driving cell on the clocks), netlist, SPEF and one stand-alone
-SDC per mode for both levels under ``build/handoff/`` in 13 minutes, and
+SDC per mode for both levels under ``build/handoff/`` (13 minutes on round
+2's top; on the final top it ran beside the sign-off run), and
 ``scripts/check_handoff.py`` read them back and passed:
 
 ==========  ===========================  ==============================
@@ -63,8 +70,9 @@ Level       Signal pins                  Clock to output, SS / TT / FF
 ==========  ===========================  ==============================
 polar_part  157 in LEF, netlist and      201.0 / 140.4 / 106.0 ps
             each Liberty                 (``bist_clock_request``)
-polar_top   1,296                        886.5 / 648.6 / 509.9 ps
-                                         (``llr_tready``)
+polar_top   1,296                        886.6 / 648.6 / 509.9 ps
+                                         (``llr_tready``; round 2:
+                                         886.5 ps at SS)
 ==========  ===========================  ==============================
 
 Each Liberty loaded in sta and timed one input and one output path, and
@@ -88,24 +96,25 @@ between the rows, and a west and south margin of 24 um, on a die of
 Power reports
 -------------
 
-``make power-reports`` (``scripts/power_reports.py``, 38 minutes) on the final
+``make power-reports`` (``scripts/power_reports.py``, 22 minutes, 38 on round
+2's top) on the final
 netlists, the top's typical SPEF and the partition SPEF on all eight
 instances, at TT, with the activity of ``make gatelevel`` and one more
-gate-level run with the passing bus toggling. Every one of 1,582,126 pins was
+gate-level run with the passing bus toggling. Every one of 1,582,156 pins was
 annotated in each run. All figures are estimates:
 
 ============================  ==============  ==============  ==============
 Workload                      Standard cells  Macros          Total
 ============================  ==============  ==============  ==============
 Idle                          4.355 mW        11.520 mW       15.875 mW
-Partial load (2 of 8 busy)    17.436 mW       16.409 mW       33.845 mW
+Partial load (2 of 8 busy)    17.437 mW       16.409 mW       33.846 mW
 Full load                     73.285 mW       37.090 mW       110.375 mW
-Full load, bus toggling (IR)  88.572 mW       37.090 mW       125.662 mW
+Full load, bus toggling (IR)  88.573 mW       37.090 mW       125.663 mW
 ============================  ==============  ==============  ==============
 
 Idle is 5.94% and partial load 23.79% of full load in standard cells, with
 the passing bus quiet (at most 15% and 40%). At full load the top's own
-cells take 3.242 mW (2.559 mW of it in clock nets) and each partition 8.59
+cells take 3.243 mW (2.559 mW of it in clock nets) and each partition 8.59
 to 8.89 mW. The macro figures weight 2.0 and 0.15 mW (128x64) and 1.6 and
 0.12 mW (256x32) by each macro's enable duty in the run: 18.68% and 14.57%
 mean duty at full load. The fakeram Liberty view would give 193.5 mW for the

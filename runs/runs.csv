@@ -65,3 +65,5 @@ top_route9,polar_top,ECO round 3,0.062,0.0,0.0082,0,0,154043,"4 supply stacks re
 top_route9,polar_top,ECO round 4,0.061,0.0,0.0095,0,0,154043,"3 INVx1 sized up to INVx2, 10 hold buffers, 26 nets routed again; 46 min on 12 threads, peak 21.1 GB; no slew pin in the flow report; trim stage found nothing more"
 top_route9,polar_top,sign-off,0.055,0.0,0.0095,0,0,154043,"signoff run --record on 5_trim's final top: SIGNOFF PASS, 29 checks; no slew pin over (300 ps worst at SS), routing and LVS clean, IR 1.31%/1.37%; flat timing met in all nine sessions (setup +2.4 ps SS, hold +8.9 ps FF)"
 top_route9,polar_top,trim of round 2 (fallback),,,,,0,154042,"trim alone on 5_eco2 in a scratch build: routing and lvs passed (only their pending rows failed), ir and slack passed, electrical open on round 2's 4 slew pins; stopped before drc and record once round 4 had passed"
+release_1.0,polar_part,release,0.002,0.0,0.0097,,0,18518,"commit 1fab8be, clean clone with the build folder kept: make -j3 signoff SIGNOFF PASS (29 checks), flat timing met in nine sessions; signoff run --release SIGNOFF PASS (29 checks)"
+release_1.0,polar_top,release,0.055,0.0,0.0095,0,0,154043,"commit 1fab8be, clean clone with the build folder kept: make -j3 signoff SIGNOFF PASS (30 checks), flat timing met in nine sessions, 24 gate-level steps pass; signoff run --release SIGNOFF PASS (30 checks)"

@@ -25,6 +25,12 @@ at FF), has no pin over the slew limit, is clean in routing, LVS and DRC (on the
 the deck drew), and meets the die-area goal (616.68 x 325.08 um, 200,470 um2). Flat timing
 across the hierarchy meets setup and hold in all nine sessions. `signoff/pending` is empty.
 
+Release 1.0 is commit 1fab8be (doc/release.rst, runs/release1.rst). At that commit, in a clean clone with the
+build folder kept, `make -j3 signoff` gave SIGNOFF PASS on both levels with flat timing and
+every gate-level check passing, and `signoff run --release` gave SIGNOFF PASS on
+`polar_part` (29 checks) and `polar_top` (30 checks). No flow stage ran again there, since
+their inputs had not changed. A rebuild from an empty build folder was not run.
+
 Routes 8 and 9 rebuilt the top around the partition at its 54% outline. They take the
 frames-out counter's pending bit (commit 1a606a6), a clock plan whose delay is shared along
 the trunk (6,409 hold buffers at the tree against route 7's 8,191), x4 stage-2 flops on the
@@ -57,11 +63,11 @@ for route 7's setup miss from `soft_tready` into that counter's clock-gate enabl
 | Partition flat timing in sta, every mode and corner | 0 ns | setup +2.4 ps, hold +9.7 ps at the 54% outline, all nine mode and corner sessions pass (estimate) | `make flat-timing-part` on the partition of runs/part_outline1.rst, commit bcc6679 |
 | Top setup and hold | 0 ns | route 9 after four ECO rounds, full sign-off run: setup +0.055 ns at SS, hold +0.0095 ns at FF, met in every mode and corner (estimate; route 7: setup -0.025 ns) | `signoff run signoff/polar_top.toml --record` (SIGNOFF PASS), runs/top_route9.rst, commit d00ac69 |
 | Top flat timing in sta | 0 ns | route 9 after four ECO rounds: setup +2.4 ps at SS (inside partition 1), hold +8.9 ps at FF, all nine mode and corner sessions pass (estimate) | `make flat-timing`, runs/top_route9.rst, commit d00ac69 |
-| SLVT share | at most 28% of cells | 19.72% (final partition), 18.91% (route 9's final top with partitions), 10.33% of the top's own cells | `scripts/vt_mix.py` in `make gatelevel` on route 9's final netlists, runs/checks_route9.rst, commit 3b5b714 |
-| Clock-gated flops | at least 95% | 98.95% (final partition), 98.84% (route 9's final top with partitions), 97.06% of the top's own flops (route 6: 93.00%) | `scripts/clock_gating.py` in `make gatelevel` on route 9's final netlists, runs/checks_route9.rst, commit 3b5b714 |
-| Scan shift and BIST through the TAP, final netlists | every chain; BIST passes, fails on a faulty macro | 16 top chains (3,542 cycles) and 4 partition chains (1,203 cycles) shift with no mismatch; each partition's BIST passes reached alone through its own SIB (paths of 17 and 29 TCK cycles against 8 closed), and all eight together (80 and 176); a faulty sum memory in partition 3 is named | `make gatelevel` on route 9's final netlists, runs/checks_route9.rst, commit 3b5b714 |
-| Idle power | at most 15% of full load | 5.94% (route 9's final top with partitions and both SPEFs, TT, standard cells, estimate) | `scripts/power_ratios.py` in `make gatelevel`, runs/checks_route9.rst, commit 3b5b714 |
-| Partial-load power | at most 40% of full load | 23.79% (same run, estimate) | `scripts/power_ratios.py` in `make gatelevel`, runs/checks_route9.rst, commit 3b5b714 |
+| SLVT share | at most 28% of cells | 19.72% (final partition), 18.91% (route 9's final top with partitions), 10.33% of the top's own cells | `scripts/vt_mix.py` in `make -j3 signoff` on the final netlists, runs/checks_route9.rst, commit 1fab8be |
+| Clock-gated flops | at least 95% | 98.95% (final partition), 98.84% (route 9's final top with partitions), 97.06% of the top's own flops (route 6: 93.00%) | `scripts/clock_gating.py` in `make -j3 signoff` on the final netlists, runs/checks_route9.rst, commit 1fab8be |
+| Scan shift and BIST through the TAP, final netlists | every chain; BIST passes, fails on a faulty macro | 16 top chains (3,542 cycles) and 4 partition chains (1,203 cycles) shift with no mismatch; each partition's BIST passes reached alone through its own SIB (paths of 17 and 29 TCK cycles against 8 closed), and all eight together (80 and 176); a faulty sum memory in partition 3 is named | gate-level checks of `make -j3 signoff` on the final netlists, runs/checks_route9.rst, commit 1fab8be |
+| Idle power | at most 15% of full load | 5.94% (route 9's final top with partitions and both SPEFs, TT, standard cells, estimate) | `scripts/power_ratios.py` in `make -j3 signoff`, and `make power-reports`, runs/checks_route9.rst, commit 1fab8be |
+| Partial-load power | at most 40% of full load | 23.79% (same run, estimate) | `scripts/power_ratios.py` in `make -j3 signoff`, and `make power-reports`, runs/checks_route9.rst, commit 1fab8be |
 | Static IR drop | partition share 0.6%, die 1.8% | 0.39% (partition alone, macro power weighted by its own workload, estimate); top route 9 after four ECO rounds: 1.31% on VDD, 1.37% on VSS (fakeram Liberty power, estimate) | runs/part_route1.rst, sign-off ir check, runs/top_route9.rst, commit d00ac69 |
 | Top signal slew | 320 ps (library limit) | route 9 after four ECO rounds: no pin over in any mode or corner, 300 ps worst at SS (route 7: 512 pins over) | sign-off electrical check, runs/top_route9.rst, commit d00ac69 |
 | Top clock-pin slew | 60 ps | met on route 7 (the clocks check passes; route 6: 88.3 ps at TT on 12 registers) | sign-off clocks check, runs/top_route7.rst |
