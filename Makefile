@@ -33,7 +33,7 @@ ROUTE_STAGE = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) openroad -thre
 
 .PHONY: synth-part floorplan-part place-part global-place-part part-views \
 	synth-top floorplan-top place-top \
-	image-part ci ci-flow early-part early-top check-floorplan clean-part clean-top bump-sources
+	image-part ci ci-flow early-part early-top check-floorplan check-floorplan-top clean-part clean-top bump-sources
 
 # partition
 synth-part: $(PART)/1_synth.v
@@ -98,6 +98,10 @@ early-part: $(PART)/3_1_global.odb
 
 check-floorplan: $(PART)/3_1_global.odb
 	DATABASE=$(PART)/3_1_global.odb openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl
+
+# Partition array, channels and spine of the final top
+check-floorplan-top: $(TOP)/6_final.odb
+	DATABASE=$(TOP)/6_final.odb openroad -threads 1 -no_init -exit scripts/check_top_floorplan.tcl
 
 # partition views for the top
 PART_SOURCE ?= 3_place

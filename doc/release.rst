@@ -69,7 +69,8 @@ Known limitations
 - The flat setup margin at SS is +2.4 ps, on a path inside partition 1.
 - The top's scan chains are unbalanced (81 to 3,286 flops), so a shift takes
   3,542 cycles.
-- The top's channel and spine widths (12.0 um) were read by a one-off probe,
-  not by a check of the project.
+- At the release commit no check of the project measured the top's channel
+  and spine widths. ``make check-floorplan-top``, added after it, reads them
+  as 12.00 um on the released database (runs/checks_route9.rst).
 - Four M2-M7 supply stacks are left out in the west channel
   (doc/integration.rst, Power grid and bumps).

@@ -86,12 +86,14 @@ Floorplan
 (``DATABASE=build/flow/polar_part/6_final.odb``) passed: core 133.92 um
 square at 54.3% utilisation, the macro columns and their orientation,
 signal pins on the south edge on M5 at most with the supplies on M6 straps,
-the routing layers, and four chains of 945 to 947 flops. The script covers the partition only. On the
-final top the eight partitions were read from ``6_final.odb`` by a one-off
-probe, not by a check of the project: they stand 136.08 um square in two
-rows of four, with channels of 12.0 um between them, a spine of 12.0 um
-between the rows, and a west and south margin of 24 um, on a die of
-616.68 x 325.08 um.
+the routing layers, and four chains of 945 to 947 flops. The script covers the partition only.
+
+``make check-floorplan-top`` (``scripts/check_top_floorplan.tcl``) on the
+final top passed: eight partitions in two rows of four, each north partition
+over its south neighbour, channels of 12.00 um between them and a spine of
+12.00 um (at most 12 um). On a copy of that database with ``u_part1`` moved
+5 um east it failed as it must, on a 17.00 um channel and on ``u_part5`` no
+longer standing over ``u_part1``. The die is 616.68 x 325.08 um.
 
 Power reports
 -------------

@@ -523,9 +523,9 @@ Not checked
   rounds 3 and 4 were added, since their recipes did not change. Their
   content stamps were recorded again by hand for the comment and branch
   lines that the new rounds added to ``eco.tcl`` and ``eco_route.tcl``.
-- No project check measures the top's channel and spine widths. They were
-  read as 12.0 um by a one-off probe on round 2's database, and rounds 3
-  and 4 moved no partition.
+- The top's channel and spine widths were read as 12.0 um by a one-off
+  probe on round 2's database. ``make check-floorplan-top`` now measures
+  them on the final top (12.00 um, runs/checks_route9.rst).
 - The removed stacks were checked by the router's checker in their boxes
   and by the sign-off's routing, lvs, grid and ir checks, not by a check of
   the grid's own.

@@ -4,14 +4,7 @@
 set database $::env(DATABASE)
 read_db $database
 set block [ord::get_db_block]
-set failures {}
-proc fail {message} {
-    global failures
-    lappend failures $message
-}
-proc microns {value} {
-    return [ord::dbu_to_microns $value]
-}
+source [file join [file dirname [info script]] check_rules.tcl]
 
 # Outline and utilisation
 # The outline is sized for 54% once the tree and repair are in, so a

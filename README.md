@@ -110,7 +110,8 @@ Other targets: `make place-part`, `make place-top` (placed databases under `buil
 gds-top signoff-top` (clock trees, routing, GDS, views and sign-off), `make flat-timing-part`
 and `make flat-timing` (flat timing in sta), `make gatelevel-part` and `make gatelevel`
 (scan shift, BIST through the TAP, power ratios, clock gating and Vt mix on the final
-netlists), and `make signoff`, which runs all of these from the sources (`make -j3 signoff`
+netlists), `make check-floorplan-top` (partition array, channels and spine of the final
+top), and `make signoff`, which runs all of these from the sources (`make -j3 signoff`
 runs the sign-off of both levels, flat timing and the gate-level checks side by side). Stages rerun when
 the content of their inputs or recipe changes (`scripts/content_stamps.py`, stamps under
 `build/stamps/`), not when only file dates do. `make signoff` takes the partition through
