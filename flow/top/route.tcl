@@ -20,7 +20,14 @@ detailed_route_layers
 # Detailed route
 # The router writes its faults after every iteration (route_drc.rpt-N), so a
 # run that is stopped still shows what it had left.
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1
+# It ends after iteration 20 (21 iterations). Uncapped, the router had 28
+# faults after iteration 6 and took 54 more iterations (over an hour) to
+# reach 16, and with the cap it held 14 from iteration 13 to 20, so later
+# passes no longer converge. The first ECO round (eco.tcl) removes the wires
+# of every net that a fault left here names and routes them again from new
+# guides.
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+    -droute_end_iter 20
 check_antennas -report_file $report_dir/route_antennas.txt
 global_connect
 
