@@ -380,8 +380,8 @@ the descriptor contains:
 * the core is in reset.
 
 Within a frame ``llr_tready`` can fall only while the row chain towards the
-chosen partition is full, and for at most two cycles at a time, except behind a
-descriptor that waits for a partition's BIST.
+chosen partition is full, and for at most three cycles at a time, except behind
+a descriptor that waits for a partition's BIST.
 
 
 Soft output stream

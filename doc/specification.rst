@@ -573,9 +573,9 @@ those words one per cycle without looking at ready. The descriptor and the last
 word are offered for one cycle only. The slice then waits for the captured
 ready of that cycle, and if the word was not taken it offers it again three
 cycles after the first offer. A descriptor or a last word therefore holds the
-slice for two cycles, and a frame of N = 1024 (a descriptor and 128 channel
-words) takes about 131 cycles on the chain, fewer than its 145 beats on the LLR
-stream.
+slice for two cycles, or five when it is offered again, and a frame of N = 1024
+(a descriptor and 128 channel words) takes about 131 cycles on the chain, fewer
+than its 145 beats on the LLR stream.
 
 Results land in the slice's capture flops and enter its queue one cycle later,
 so a result beat takes one cycle more through the slice of its own column than
