@@ -240,8 +240,8 @@ signoff-part: $(PART)/6_final.gds
 # top clock tree, routing and GDS
 .PHONY: cts-top route-top eco-top gds-top signoff-top
 TOP_FINAL_SOURCE ?= 5_trim
-TOP_TRIM_SOURCE ?= 5_eco2
-TOP_TRIM_REPORT ?= eco2_drc.rpt
+TOP_TRIM_SOURCE ?= 5_eco3
+TOP_TRIM_REPORT ?= eco3_drc.rpt
 
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
@@ -290,6 +290,20 @@ $(TOP)/5_4_eco2_repair.odb: $(TOP)/5_eco.odb flow/top/eco.tcl flow/top/layers.tc
 $(TOP)/5_eco2.odb: $(TOP)/5_4_eco2_repair.odb flow/top/eco_route.tcl flow/top/layers.tcl flow/top/exceptions.tcl flow/eco_unroute.tcl \
 		flow/eco_pin_splits.tcl scripts/eco_route.sh
 	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) ECO_ROUND=2 scripts/eco_route.sh $(TOP)/logs/5_eco2.log 0 \
+		env $(ROUTE_STAGE) flow/top/eco_route.tcl
+	$(STAMPS) record $@
+
+# The third round routes again the nets that the second round's router left
+# shorted against a partition, with M7 blocked where they came down into the
+# partition's edge strip (flow/eco_edge_landing.tcl). With no such fault it
+# passes the second round's database on without routing.
+$(TOP)/5_6_eco3_repair.odb: $(TOP)/5_eco2.odb flow/top/eco3.tcl flow/eco_edge_landing.tcl flow/top/layers.tcl
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(STAGE) flow/top/eco3.tcl 2>&1 | tee $(TOP)/logs/5_6_eco3_repair.log
+	$(STAMPS) record $@
+
+$(TOP)/5_eco3.odb: $(TOP)/5_6_eco3_repair.odb flow/top/eco_route.tcl flow/top/layers.tcl flow/top/exceptions.tcl \
+		flow/eco_unroute.tcl flow/eco_pin_splits.tcl flow/eco_edge_landing.tcl scripts/eco_route.sh
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) ECO_ROUND=3 scripts/eco_route.sh $(TOP)/logs/5_eco3.log 0 \
 		env $(ROUTE_STAGE) flow/top/eco_route.tcl
 	$(STAMPS) record $@
 

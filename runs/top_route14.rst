@@ -46,11 +46,147 @@ repair buffer (``wire18719``, BUFx24) drives to 24 of them. Why the buffered
 branch still slews was not looked into, nor why the setup margin is half of
 route 12's.
 
-The detailed route was then started through ``make`` on 12 threads, beside
-CI, to see its first iterations, and stopped after about 50 minutes so that the
-work could land. Iteration 0 took 24 min and left 17,787 faults (route 12:
-15,400 in 45 min), at a peak of 16.4 GB, and iteration 1 was at 6,349 faults at
-70%. The router had written no fault report by then, so
-``-drc_report_iter_step 1`` starts its reports after iteration 0 or later.
-The ECO rounds, sign-off, flat timing, gate-level checks and power reports have
-not run, so no top with the repaired RTL is signed off.
+Detailed route
+--------------
+
+A first detailed route, with no iteration cap, was started through ``make`` on
+12 threads beside CI to see its first iterations, and stopped in iteration 1
+after about 50 minutes without a database. Iteration 0 had left 17,787 faults
+in 24 min (route 12: 15,400 in 45 min) at a peak of 16.4 GB.
+``-drc_report_iter_step 1`` writes its first report after iteration 1.
+
+The stage was then run again through ``make build/flow/polar_top/5_route.odb``
+on 12 threads, with ``-droute_end_iter 20`` (commit ee1d384; the stage's
+database carries that script's content stamp, recorded again after a comment
+in the script was reworded). It ended with 14 faults after 102.7 min, at a
+peak of 18.8 GB and with no swap:
+
+=========  ==============  ========  ==========
+Iteration  Kind            Faults    Wall time
+=========  ==============  ========  ==========
+0          optimization    17,787    23 min
+1          optimization    2,884     26 min
+2          optimization    2,106     18 min
+3          optimization    314       13 min
+4 to 10    optimization    241 to    15 min in
+                           213       all
+11         optimization    16        53 s
+12         guides          16        11 s
+13         stubborn tiles  14        75 s
+14 to 20   mixed           14        2.3 min in
+                                     all
+=========  ==============  ========  ==========
+
+All 14 faults are M6 shorts of five spine nets (``spine_leg12780``,
+``spine_leg12917``, ``spine_leg12959``, ``spine_leg13272`` and
+``spine_leg13273``) against the obstruction of ``u_part0`` and against the
+rails, between x = 158.45 and 159.00 um at y = 149.8 to 150.3 um, 1.1 to 1.6 um
+inside the partition's east edge (x = 160.08 um). Two of the nets are scan
+enables and data of passing-bus stage-1 flops driven by spine repeaters. The
+stage's own report on the routed wires reads setup +50.9 ps at SS, hold
+-13.5 ps at SS and -8.9 ps at FF on ``clk``, and two pins over the slew limit
+(``u_north_chain/g_column[1].u_slice``, 330.4 and 328.6 ps against 320 ps).
+
+ECO rounds
+----------
+
+``make gds-top`` then ran the two ECO rounds, the supply trim, the final stage
+and the GDS on 8 threads, with the ECO routes on 12.
+
+Round 1's repair, on the routed stage's extracted wires, found one slew
+violation and 14 hold endpoints (WNS -13.5 ps), inserted one buffer and 17 hold
+buffers and routed 42 nets again, the nets of the 14 faults included (1.0 min,
+2.8 GB). Its detailed route took 80.2 min at a peak of 19.2 GB: 1,951 faults
+after iteration 0 (20 min), 1,468 after iteration 1 (23 min), 1,482 after
+iteration 2 (10 min) and 29 after iteration 3 (11 min), then between 19 and 1
+over iterations 4 to 60, a few seconds to a minute and a half each. It left one
+fault, an M6 short of ``net13667`` against the obstruction of ``u_part4`` at
+x = 158.97 to 159.00 um, as in the routed stage 1.1 um inside the partition's
+east edge.
+
+Round 2's repair (1.5 min, 2.6 GB) removed no supply stack, added no path
+repeater and sized up no driver. With the partitions' early derate at 0.90 it
+found 185 hold endpoints (WNS -0.4 ps) and inserted 198 hold buffers, and it
+inserted 5 and then 14 buffers for slew, on 18 nets. It routed 433 nets again.
+Its detailed route took 81.1 min at a peak of 19.3 GB: 2,196 faults after
+iteration 0 (21 min), 998 after iteration 1 (23 min), 994 after iteration 2
+(9 min) and 24 after iteration 3 (10 min), then 7 to 3 over iterations 4 to 62.
+It left two faults of the same kind as round 1's: ``net13667`` again, and
+``spine_leg12780`` (now driving the slew buffer ``wire18952``), shorted on M6
+against ``u_part0`` at x = 158.84 to 159.00 um. The supply trim then removed
+no stack.
+
+Cause of the two faults
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's LEF obstructs M6 from x = 1.08 to 135.00 um of its 136.08 um,
+leaving a 1.08 um strip along the edge, and leaves M7 open. Both nets run down
+M7 over the partition, on tracks at x = 158.864 and 158.992 um, inside the
+obstruction, and then need a horizontal M6 jog to an M5 track in the strip
+(x = 159.132 um) that leads to a pin of a repair buffer in the channel
+(``wire18952`` at x = 162.2 um, ``wire13683`` at x = 161.3 um). The jog's end
+and its M6-M7 via lie over the obstruction. The detailed router kept such a
+short through every later iteration and through both ECO rounds. The global
+router's guides were not read; the likely cause is that they bring the net
+down M7 over the partition, and the detailed router stays within them.
+
+Third ECO round
+~~~~~~~~~~~~~~~
+
+A third round (``flow/eco_edge_landing.tcl``, ``flow/top/eco3.tcl``) reads the
+second round's fault report, and for every short between a signal net and a
+partition blocks M7 over the partition's obstructed area around the fault
+(2.16 um across the edge and 4.32 um along it), before the incremental global
+route gives the net new guides. The nets lose their wires and are routed again,
+and the blockages are removed once the detailed router has run. With no such
+fault, the round passes the second round's database on without routing. On
+route 14 it blocked M7 at x = 156.68 to 159.00 um, y = 150.50 to 159.00 um
+over ``u_part0`` and x = 156.81 to 159.00 um, y = 258.40 to 267.07 um over
+``u_part4``. ``flow/top/eco_route.tcl`` takes the round as ``ECO_ROUND=3``;
+its rounds 1 and 2 do what they did before, and the content stamps of
+``5_eco`` and ``5_eco2`` were recorded again for the changed script.
+
+The third round's detailed route, on 8 threads beside the sign-off of round 2's
+top, took 94.5 min at a peak of 17.9 GB: 915 faults after iteration 0
+(about 37 min), 781 after iteration 1, 790 after iteration 2, 7 after
+iteration 3, then 5, then 2 from iteration 5, and 1 at the end. Two
+further router sessions on the same target, started by ``make flat-timing``
+and ``make gatelevel`` while the round's database did not yet exist, were
+stopped within two minutes; they truncated the round's log, so the counts
+above were read from it before that, and its later iterations are not on
+record. ``spine_leg12780`` is clean. ``net13667`` now lands at
+y = 267.39 um, 0.32 um above the blockage over ``u_part4`` (y = 258.40 to
+267.07 um), with the same M6 short against the partition: the net comes down
+M7 from y = 308.56 um, and a blockage 4.32 um along the edge only moved its
+landing. A blockage over the whole length of the partition's edge, on the side
+of the fault, would leave the net no landing over the obstruction; that change
+is not made.
+
+Sign-off
+--------
+
+``signoff run signoff/polar_top.toml --record -j 6`` on round 2's top (the
+final stage built from ``5_eco2`` before the third round existed) gave
+SIGNOFF FAIL with 25 checks passed, in 95 min:
+
+* routing: the two M6 shorts above;
+* clocks: 8 of 6,842 clock pins over 60 ps at TT, the worst 61.6 ps at
+  ``u_north_chain/g_column[2].u_slice/frame_skid[56]`` in every mode. Their
+  leaf buffer ``clkbuf_3_1__f_...frame_skid_clk`` (BUFx12) stands at
+  x = 249.7 um and its 11 flops at x = 307 to 316 um in the north margin,
+  reached by a 55 um M4 wire. The buffer's own output slew is 20.7 ps, so the
+  far pins' slew is the wire's. The tree stage's buffers of this gate
+  (``clkbuf_2_0_0`` at 265.5 um, ``clkbuf_3_0`` at 282.4 um) also stand west
+  of the gate at 295.3 um;
+* electrical: one pin over the 320 ps slew limit in every mode and corner,
+  ``wire1406/A`` at 391 to 394 ps. Its net, from round 2's slew buffer
+  ``wire18944`` (BUFx16f at 465.8, 109.6 um) to ``wire1406`` (611.6, 149.6
+  um), has about 186 um of wire, nearly all on M2 and M3, through the channel
+  and along the spine. Round 2's repair judged the new net by wire-load models
+  (EST-0027) and its placement estimate, not by the layers the router took.
+
+Every other check passed: setup +50.0 ps at SS (``llr_tdata[17]`` to the
+dispatcher's clock gate), hold +10.3 ps, IR drop 1.30% on VDD and 1.36% on VSS
+(estimate), DRC on the 410 windows of 2,046 that the deck drew, LVS, the
+bench, equivalence and gate-level simulation, power 280.4 mW (estimate) and
+the goals. The partition level is open (mutants), so ``levels`` is open.
