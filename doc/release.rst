@@ -186,7 +186,8 @@ RTL repairs since 1.0, each with a bench test that fails on the 1.0 RTL:
 The partition was built again with them (runs part_outline2 and
 part_outline3, runs/part_outline2.rst), and its floorplan now rounds the core
 side to the nearest 1.08 um step, which keeps the released outline. The top
-has not been laid out with them yet.
+was laid out with them in route 14 (runs/top_route14.rst) and is not signed
+off.
 
 Changes to the top's flow since 1.0:
 
@@ -199,8 +200,12 @@ Changes to the top's flow since 1.0:
   stream and scan pins are spread along their edges.
 - The global router sees M7 open over the partitions (``flow/top/layers.tcl``),
   and the spine islands carry soft placement blockages.
-- The detailed route runs without ``-droute_end_iter``, and the top has two
-  ECO rounds instead of four. The supply trim keeps the partitions' feeds.
+- The detailed route ends after iteration 20 (``-droute_end_iter 20``), and
+  the top has three ECO rounds instead of four: two of repair and routing, and
+  a third that routes again the nets left shorted against a partition, with
+  M7 blocked over the partition around each fault
+  (``flow/eco_edge_landing.tcl``). The supply trim keeps the partitions'
+  feeds.
 - Every stage writes its wall time and peak memory to
   ``build/flow/stage_times.csv``.
 
@@ -217,7 +222,11 @@ detailed route, faults                        18 at iteration 13  16 at iteratio
 ============================================  ==================  ==================
 
 Route 12's detailed route was stopped in iteration 60 after 4 h 15 min and
-wrote no database, so release 1.1 has no routed top yet.
+wrote no database. Route 14, on the repaired RTL, ended its capped detailed
+route with 14 faults in 102.7 min at 18.8 GB, and its three ECO rounds left
+one. The sign-off of its second round's top gave SIGNOFF FAIL on the routing
+shorts, 8 clock pins over 60 ps at TT and one pin over the 320 ps slew limit
+(runs/top_route14.rst), so release 1.1 has no signed-off top yet.
 
 Route 13 ran route 12's tree stage again with the cells locked while the
 corner buffers are legalised, and gave 1,726 tree hold buffers; the flow takes

@@ -99,3 +99,8 @@ part_outline3,polar_part,sign-off,0.0104,0,0.0100,0,0,9823,"SIGNOFF OPEN, mutant
 top_route14,polar_top,clock tree,0.0711,0.0,-0.0236,,,153565,"repaired RTL (commit 126ce90) on part_outline3's views; 1,936 tree hold buffers by class, 192 on scan paths; shift 2,317 cycles"
 top_route14,polar_top,global route,0.0264,0.0,0.0145,0,,153812,"overflow cleared after 14 extra rounds, stage 22 min; 1,244 global-route hold buffers; 41 slew pins over; runs/top_route14.rst"
 top_route14,polar_top,detailed route,,,,,6349,,"stopped in iteration 1 at 70% after about 50 min so the work could land (iteration 0: 17,787 faults in 24 min, peak 16.4 GB); no database"
+top_route14,polar_top,detailed route,0.0509,0.0,-0.0135,,14,153812,"second try, -droute_end_iter 20 (commit ee1d384), 12 threads, 102.7 min, peak 18.8 GB; 14 M6 shorts of spine nets against u_part0 from iteration 13; 2 slew pins over; runs/top_route14.rst"
+top_route14,polar_top,ECO round 1,0.0508,0.0,0.0099,,1,153813,"17 hold buffers, 1 slew buffer, 42 nets routed again; route 80.2 min, peak 19.2 GB; net13667 shorted against u_part4"
+top_route14,polar_top,ECO round 2,0.0497,0.0,0.0103,,2,153832,"198 hold buffers, 19 slew buffers, 433 nets routed again; route 81.1 min, peak 19.3 GB; wire1406/A 393.8 ps over the slew limit"
+top_route14,polar_top,sign-off,0.0500,0.0,0.0103,,2,200470,"round 2's top: SIGNOFF FAIL (routing 2 shorts, clocks 8 pins up to 61.6 ps at TT, electrical wire1406/A 394 ps); IR 1.30%/1.36% (estimate); 280.4 mW"
+top_route14,polar_top,ECO round 3,0.0492,0.0,0.0088,,1,153832,"M7 blocked around the 2 shorts; route 94.5 min on 8 threads, peak 17.9 GB; spine_leg12780 clean, net13667 still shorted 0.32 um past its blockage"

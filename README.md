@@ -32,9 +32,22 @@ right after a reset never shows a failed run's done with cleared flags. The part
 the repair (run part_outline3, runs/part_outline2.rst) gives SIGNOFF OPEN: 27 checks pass,
 flat timing passes, and the one open item is the mutants' draw, 25 of 30 caught against a
 bar of 26, whose five survivors change nothing that an output can show
-(runs/mutants_part.rst, `signoff/pending`). **The top has not been laid out with the
-repaired RTL yet**, so no signed-off top holds it. Its run on the repaired partition
-(route 14, runs/top_route14.rst) reached global route; its detailed route was stopped in iteration 1.
+(runs/mutants_part.rst, `signoff/pending`). **The top with the repaired RTL (route 14,
+runs/top_route14.rst) is laid out but not signed off.** Its detailed route, capped at 20
+iterations, left 14 faults, and three ECO rounds brought them to one. The sign-off of its
+second ECO round's top gave SIGNOFF FAIL with 25 checks passed and three failing: two M6
+shorts where a top net comes down M7 over a partition into the partition's edge strip,
+8 clock pins at up to 61.6 ps against 60 ps at TT (a leaf buffer 55 um from its flops),
+and one pin at 394 ps against the 320 ps slew limit (a 186 um net on M2 and M3). The third
+ECO round (`flow/eco_edge_landing.tcl`) cleared one of the two shorts; the other net landed
+just past its blockage. Setup is +50.0 ps at SS and hold +10.3 ps, and IR drop 1.30% and
+1.36% (estimates). Every ECO script under `flow/` runs in this build; none is kept for an
+earlier layout only.
+
+![Route 14, the top with the repaired RTL](runs/top_route14.png)
+
+Route 14's final top, 616.68 x 325.08 um: the eight partitions in two rows, the spine
+between them, the margins and channels with the top's cells, and the M6 straps.
 
 | Figure | part_outline1 (release 1.0) | part_outline3 (repaired RTL) |
 |---|---|---|
@@ -53,8 +66,9 @@ and scan links that change margin or channel get corner buffers (runs/top_route1
 Route 12 is the first top of 1.1 to clear global-route overflow. Its detailed route, on
 12 threads with no iteration cap and no swap, peaked at 18.8 GB and reached 58 faults in
 iteration 3 and 28 in iteration 6, then took until iteration 60 to reach 16, and was
-stopped there after 4 h 15 min without a database, so no ECO round, sign-off or power
-report of 1.1 exists yet:
+stopped there after 4 h 15 min without a database. The detailed route now ends after
+iteration 20, and route 14 (the repaired RTL) is the first top of 1.1 through its ECO
+rounds and sign-off:
 
 | Figure | Route 9 (release 1.0) | Route 12 | Route 14 (repaired RTL) |
 |---|---|---|---|
@@ -64,7 +78,10 @@ report of 1.1 exists yet:
 | Global route | 28 extra rounds | 11 extra rounds, 8 min 21 s | 14 extra rounds |
 | Setup after global route, SS | not recorded | +53.2 ps | +26.4 ps, 41 slew pins over |
 | Scan shift | 3,542 cycles | 2,317 cycles (16 chains within one flop) | 2,317 cycles |
-| Detailed route, peak memory | 47.8 GB and 13 GB or more of swap | 18.8 GB, no swap | 16.4 GB to iteration 1, stopped |
+| Detailed route, peak memory | 47.8 GB and 13 GB or more of swap | 18.8 GB, no swap | 18.8 GB, no swap; 14 faults after 20 iterations in 102.7 min |
+| ECO rounds | four, then the supply trim; 0 faults | none | three; 1 fault (80.2, 81.1 and 94.5 min of routing) |
+| Sign-off | SIGNOFF PASS | not reached | round 2's top: SIGNOFF FAIL (routing, clocks, electrical) |
+| Setup at SS, hold | +54.7 ps, +9.5 ps | not reached | +50.0 ps, +10.3 ps (round 2's top) |
 
 ## Targets and results
 
@@ -137,16 +154,16 @@ one SDC per mode for both levels under `build/handoff/`, read back by
 of the final top with its partitions, the macro power estimates weighted by enable duty, and
 the SRAM enable check `tb/sram_enable_check.sv`).
 
-`make signoff` builds both levels from the sources, two ECO rounds on each level included,
+`make signoff` builds both levels from the sources, two ECO rounds on the partition and three on the top included,
 then runs the sign-off of both levels, flat timing, the gate-level checks and the top's
 floorplan check (`make -j3 signoff` runs these last side by side). Stages rerun when the
 content of their inputs or recipe changes (`scripts/content_stamps.py`, stamps under
 `build/stamps/`), not when only file dates do. Every stage adds its wall time and peak memory
 to `build/flow/stage_times.csv`. Top detailed routing runs on `ROUTE_CORES` (12) threads.
 Release 1.0's top needed about 74 GB in its router's first stubborn-tiles pass, and so swap
-on a 48 GB machine; release 1.1's top has not finished a detailed route yet (route 12's
-was stopped in iteration 60 with 16 faults, runs/top_route11.rst). The flow's stages and
-ECO rounds are described in doc/release.rst.
+on a 48 GB machine; release 1.1's top routes in 18.8 GB without swap, with the detailed
+route ending after iteration 20 and three ECO rounds after it (runs/top_route14.rst). The
+flow's stages and ECO rounds are described in doc/release.rst.
 
 The model's tools are `python3 model/gen_cases.py` (regenerates `tests/cases/`) and
 `python3 model/schedule.py` (cycle schedule and port-cycle report).
