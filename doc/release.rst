@@ -224,9 +224,10 @@ detailed route, faults                        18 at iteration 13  16 at iteratio
 Route 12's detailed route was stopped in iteration 60 after 4 h 15 min and
 wrote no database. Route 14, on the repaired RTL, ended its capped detailed
 route with 14 faults in 102.7 min at 18.8 GB, and its three ECO rounds left
-one. The sign-off of its second round's top gave SIGNOFF FAIL on the routing
-shorts, 8 clock pins over 60 ps at TT and one pin over the 320 ps slew limit
-(runs/top_route14.rst), so release 1.1 has no signed-off top yet.
+one. The sign-off of its final top gave SIGNOFF FAIL on that short, 8 clock
+pins over 60 ps at TT and one pin over the 320 ps slew limit, and its flat
+timing misses hold by 18.5 ps at SS (runs/top_route14.rst), so release 1.1 has
+no signed-off top yet.
 
 Route 13 ran route 12's tree stage again with the cells locked while the
 corner buffers are legalised, and gave 1,726 tree hold buffers; the flow takes

@@ -104,3 +104,5 @@ top_route14,polar_top,ECO round 1,0.0508,0.0,0.0099,,1,153813,"17 hold buffers, 
 top_route14,polar_top,ECO round 2,0.0497,0.0,0.0103,,2,153832,"198 hold buffers, 19 slew buffers, 433 nets routed again; route 81.1 min, peak 19.3 GB; wire1406/A 393.8 ps over the slew limit"
 top_route14,polar_top,sign-off,0.0500,0.0,0.0103,,2,200470,"round 2's top: SIGNOFF FAIL (routing 2 shorts, clocks 8 pins up to 61.6 ps at TT, electrical wire1406/A 394 ps); IR 1.30%/1.36% (estimate); 280.4 mW"
 top_route14,polar_top,ECO round 3,0.0492,0.0,0.0088,,1,153832,"M7 blocked around the 2 shorts; route 94.5 min on 8 threads, peak 17.9 GB; spine_leg12780 clean, net13667 still shorted 0.32 um past its blockage"
+top_route14,polar_top,sign-off,0.0502,0.0,0.0057,,1,200470,"round 3's final top: SIGNOFF FAIL (routing 1 short, clocks 8 pins up to 61.6 ps at TT, electrical wire1406/A 394 ps); IR 1.30%/1.36% (estimate); 280.4 mW; runs/signoff.csv"
+top_route14,polar_top,flat timing,0.0104,,-0.0185,,,,"round 3's final top, nine sessions: hold -18.5 ps at SS in func, shift and mbist (tms into u_tap/state); the other six pass"

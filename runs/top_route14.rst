@@ -190,3 +190,43 @@ dispatcher's clock gate), hold +10.3 ps, IR drop 1.30% on VDD and 1.36% on VSS
 (estimate), DRC on the 410 windows of 2,046 that the deck drew, LVS, the
 bench, equivalence and gate-level simulation, power 280.4 mW (estimate) and
 the goals. The partition level is open (mutants), so ``levels`` is open.
+
+``signoff run signoff/polar_top.toml --record -j 11`` on round 3's final top,
+the committed flow's result, gave SIGNOFF FAIL with 25 checks passed (its last
+check, DRC, ended after 3,494 s). Routing fails on the one short
+of ``net13667`` against ``u_part4`` (158.98, 267.41 um), and clocks and
+electrical on the same pins as above (61.6 ps and 394 ps). Setup is +50.2 ps at SS
+and hold +5.7 ps (``scan_in[1]`` into the order FIFO in shift mode at FF;
++7.7 ps in func), and IR, DRC on the 410 windows drawn, LVS, the bench,
+equivalence, gate-level simulation and mutants pass as on round 2's top. Its figures are in runs/signoff.csv.
+
+Flat timing
+-----------
+
+``make flat-timing`` on round 3's final top (the top's and the partition's
+netlists and SPEFs, 4 threads a session, beside the sign-off):
+
+========  ========  ==========  =========  ======
+Mode      Corner    Setup       Hold       Result
+========  ========  ==========  =========  ======
+func      slow      +10.4 ps    -18.5 ps   FAIL
+func      fast      +258.9 ps   +4.0 ps    pass
+func      typical   +204.0 ps   +13.2 ps   pass
+shift     slow      +677.0 ps   -18.5 ps   FAIL
+shift     fast      +888.1 ps   +13.6 ps   pass
+shift     typical   +828.5 ps   +13.2 ps   pass
+mbist     slow      +10.4 ps    -18.5 ps   FAIL
+mbist     fast      +258.9 ps   +4.0 ps    pass
+mbist     typical   +204.0 ps   +13.2 ps   pass
+========  ========  ==========  =========  ======
+
+The hold miss at SS is the same in every mode: ``tms`` into the TAP's state
+flops (``u_tap/state[15]``, -18.5 ps; the report's ten worst endpoints, down to
+``u_tap/ijtag_reset`` at -1.3 ps, all fail, and it lists no more). The flat constraints take the
+input budget from a reference register inside ``u_part4``
+(``u_ijtag/diagnosis_cell[5]``, 415 ps of ``tck`` latency at SS), while the
+TAP's state flops sit at 538 ps, behind a chain of 18 delay buffers
+(``delaybuf_0_`` to ``delaybuf_17_``) in front of the TAP's clock tree. The
+sign-off's own port budget passes on the same path. ``make gatelevel`` was started after it and stopped within a minute so
+that the work could land; the gate-level checks, power reports, hand-off and
+the top floorplan check did not run on route 14.
