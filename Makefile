@@ -240,8 +240,8 @@ signoff-part: $(PART)/6_final.gds
 # top clock tree, routing and GDS
 .PHONY: cts-top route-top eco-top gds-top signoff-top
 TOP_FINAL_SOURCE ?= 5_trim
-TOP_TRIM_SOURCE ?= 5_eco3
-TOP_TRIM_REPORT ?= eco3_drc.rpt
+TOP_TRIM_SOURCE ?= 5_eco4
+TOP_TRIM_REPORT ?= eco4_drc.rpt
 
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
@@ -304,6 +304,22 @@ $(TOP)/5_6_eco3_repair.odb: $(TOP)/5_eco2.odb flow/top/eco3.tcl flow/eco_edge_la
 $(TOP)/5_eco3.odb: $(TOP)/5_6_eco3_repair.odb flow/top/eco_route.tcl flow/top/layers.tcl flow/top/exceptions.tcl \
 		flow/eco_unroute.tcl flow/eco_pin_splits.tcl flow/eco_edge_landing.tcl scripts/eco_route.sh
 	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) ECO_ROUND=3 scripts/eco_route.sh $(TOP)/logs/5_eco3.log 0 \
+		env $(ROUTE_STAGE) flow/top/eco_route.tcl
+	$(STAMPS) record $@
+
+# The fourth round acts on what the third left for sign-off: an edge-strip
+# short, blocked along the whole edge; two-pin nets over the slew limit
+# without a detour, repeated at the middle of their wire; clock leaf
+# buffers far from their registers, moved towards them; and three buffers
+# on tms for the TAP's hold in flat timing (flow/top/eco4.tcl).
+$(TOP)/5_8_eco4_repair.odb: $(TOP)/5_eco3.odb flow/top/eco4.tcl flow/eco_edge_landing.tcl flow/eco_path_repeaters.tcl \
+		flow/eco_clock_leaves.tcl flow/top/layers.tcl flow/top/exceptions.tcl
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) $(STAGE) flow/top/eco4.tcl 2>&1 | tee $(TOP)/logs/5_8_eco4_repair.log
+	$(STAMPS) record $@
+
+$(TOP)/5_eco4.odb: $(TOP)/5_8_eco4_repair.odb flow/top/eco_route.tcl flow/top/layers.tcl flow/top/exceptions.tcl \
+		flow/eco_unroute.tcl flow/eco_pin_splits.tcl flow/eco_edge_landing.tcl scripts/eco_route.sh
+	FLOW_BUILD=$(TOP) PART_VIEWS=$(PART_VIEWS) ECO_ROUND=4 scripts/eco_route.sh $(TOP)/logs/5_eco4.log 0 \
 		env $(ROUTE_STAGE) flow/top/eco_route.tcl
 	$(STAMPS) record $@
 

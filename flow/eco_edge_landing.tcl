@@ -50,8 +50,12 @@ proc edge_landing_faults {block report} {
 
 # Blocks M7 around each fault over the partition's obstructed area (its
 # outline less the 1.08 um edge strips), widened by 2.16 um across the edge
-# and 4.32 um along it, and returns the faults' nets.
-proc block_edge_landings {block faults} {
+# and 4.32 um along it, and returns the faults' nets. With EXTENT "edge"
+# the blockage runs along the whole obstructed length of the edge nearest
+# the fault, since route 14's third round left net13667 landing on the
+# same M7 track 0.32 um past a 4.32 um blockage. Another net's M7 wire
+# inside a blockage would be a new fault, and stops the stage.
+proc block_edge_landings {block faults {extent fault}} {
     set dbu [[$block getTech] getDbUnitsPerMicron]
     set strip [expr {round(1.08 * $dbu)}]
     set across [expr {round(2.16 * $dbu)}]
@@ -70,6 +74,10 @@ proc block_edge_landings {block faults} {
         if {$left >= $right || $bottom >= $top} {
             error "edge landing: fault of $name at $box lies outside the obstruction of $part"
         }
+        if {$extent eq "edge"} {
+            lassign [edge_blockage $outline $strip $across $box] left bottom right top
+            edge_blockage_clear $block $layer $name [list $left $bottom $right $top]
+        }
         odb::dbObstruction_create $block $layer $left $bottom $right $top
         puts "edge landing: $name over $part, M7 blocked at $left $bottom $right $top"
         set net [$block findNet $name]
@@ -79,6 +87,62 @@ proc block_edge_landings {block faults} {
         dict set nets $name $net
     }
     return [dict values $nets]
+}
+
+# The blockage along the whole obstructed length of the edge nearest the
+# fault BOX: from the obstruction's edge inward to the fault's far side
+# and ACROSS beyond it.
+proc edge_blockage {outline strip across box} {
+    lassign $box x0 y0 x1 y1
+    set left [expr {[$outline xMin] + $strip}]
+    set bottom [expr {[$outline yMin] + $strip}]
+    set right [expr {[$outline xMax] - $strip}]
+    set top [expr {[$outline yMax] - $strip}]
+    set gaps [list [list [expr {$x0 - $left}] west] [list [expr {$right - $x1}] east] \
+        [list [expr {$y0 - $bottom}] south] [list [expr {$top - $y1}] north]]
+    switch [lindex [lsort -integer -index 0 $gaps] 0 1] {
+        west { return [list $left $bottom [expr {min($x1 + $across, $right)}] $top] }
+        east { return [list [expr {max($x0 - $across, $left)}] $bottom $right $top] }
+        south { return [list $left $bottom $right [expr {min($y1 + $across, $top)}]] }
+        north { return [list $left [expr {max($y0 - $across, $bottom)}] $right $top] }
+    }
+}
+
+# Stops when a net other than NAME has a wire segment on LAYER within 0.1
+# um of BOX.
+proc edge_blockage_clear {block layer name box} {
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set clear [expr {round(0.1 * $dbu)}]
+    lassign $box left bottom right top
+    set layer_name [$layer getName]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getName] eq $name || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set previous {}
+        while 1 {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+                set previous {}
+                continue
+            }
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$previous ne "" && [[$decoder getLayer] getName] eq $layer_name} {
+                lassign $previous x1 y1
+                lassign $point x2 y2
+                if {max($x1, $x2) > $left - $clear && min($x1, $x2) < $right + $clear &&
+                    max($y1, $y2) > $bottom - $clear && min($y1, $y2) < $top + $clear} {
+                    error "edge landing: [$net getName] has a $layer_name wire inside the blockage $box for $name"
+                }
+            }
+            set previous $point
+        }
+    }
 }
 
 proc remove_edge_landing_blockages {block} {

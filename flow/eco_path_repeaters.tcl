@@ -10,8 +10,11 @@
 # point of its wire that lies as far from the driver as from the load,
 # outside every partition.
 #
-# path_repeaters LIMIT_PS MARGIN_PCT returns the number of repeaters
-# inserted. It needs extracted parasitics and the constraints loaded.
+# path_repeaters LIMIT_PS MARGIN_PCT ?MIN_RATIO? returns the number of
+# repeaters inserted. MIN_RATIO is the least ratio of wire length to the
+# pins' distance (1.5 by default); at 0 every two-pin net whose load slew
+# is within the margin takes a repeater, detour or not. It needs extracted
+# parasitics and the constraints loaded.
 proc wire_segments {wire} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -36,7 +39,7 @@ proc wire_segments {wire} {
     return $segments
 }
 
-proc path_repeaters {limit margin_pct} {
+proc path_repeaters {limit margin_pct {min_ratio 1.5}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set step [expr {$dbu / 2}]
@@ -83,7 +86,7 @@ proc path_repeaters {limit margin_pct} {
             lassign $segment x1 y1 x2 y2
             set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
         }
-        if {$length < 1.5 * $distance} {
+        if {$length < $min_ratio * $distance} {
             continue
         }
         # The point of the wire as far from the driver as from the load

@@ -6,12 +6,13 @@ foreach corner $corners {
     read_liberty -corner $corner $::env(PART_VIEWS)/polar_part_$corner.lib
 }
 # ECO_ROUND=2 routes the second round's repair (eco.tcl), ECO_ROUND=3 the
-# third round's (eco3.tcl).
+# third round's (eco3.tcl) and ECO_ROUND=4 the fourth round's (eco4.tcl).
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 switch $eco_round {
     1 { lassign {5_2_eco_repair 5_eco eco} eco_repair eco_output eco_report }
     2 { lassign {5_4_eco2_repair 5_eco2 eco2} eco_repair eco_output eco_report }
     3 { lassign {5_6_eco3_repair 5_eco3 eco3} eco_repair eco_output eco_report }
+    4 { lassign {5_8_eco4_repair 5_eco4 eco4} eco_repair eco_output eco_report }
     default { error "ECO_ROUND $eco_round: no such round" }
 }
 read_db $build_dir/$eco_repair.odb
@@ -25,7 +26,7 @@ set block [ord::get_db_block]
 # The third round routes only where eco3.tcl found faults and set up
 # blockages: with none, its database is the second round's, and the second
 # round's fault report stands.
-set route [expr {$eco_round < 3 || [llength [$block getObstructions]] > 0}]
+set route [expr {$eco_round != 3 || [llength [$block getObstructions]] > 0}]
 
 # Nets cut on a pin at a routing-cell line, the cause of DRT-1231 on
 # routes 3, 6, 7 and 9, are routed again from new guides.
@@ -48,7 +49,7 @@ if {$route} {
 }
 check_antennas -report_file $report_dir/${eco_report}_antennas.txt
 global_connect
-if {$eco_round == 3} {
+if {$eco_round >= 3} {
     source $project_root/flow/eco_edge_landing.tcl
     puts "edge-landing blockages removed: [remove_edge_landing_blockages $block]"
 }
