@@ -186,8 +186,8 @@ RTL repairs since 1.0, each with a bench test that fails on the 1.0 RTL:
 The partition was built again with them (runs part_outline2 and
 part_outline3, runs/part_outline2.rst), and its floorplan now rounds the core
 side to the nearest 1.08 um step, which keeps the released outline. The top
-was laid out with them in route 14 (runs/top_route14.rst) and is not signed
-off.
+was laid out with them in route 14 (runs/top_route14.rst), whose sign-off is
+open only where the partition's is.
 
 Changes to the top's flow since 1.0:
 
@@ -201,11 +201,14 @@ Changes to the top's flow since 1.0:
 - The global router sees M7 open over the partitions (``flow/top/layers.tcl``),
   and the spine islands carry soft placement blockages.
 - The detailed route ends after iteration 20 (``-droute_end_iter 20``), and
-  the top has three ECO rounds instead of four: two of repair and routing, and
-  a third that routes again the nets left shorted against a partition, with
-  M7 blocked over the partition around each fault
-  (``flow/eco_edge_landing.tcl``). The supply trim keeps the partitions'
-  feeds.
+  the top has four ECO rounds: two of repair and routing; a third that routes
+  again the nets left shorted against a partition, with M7 blocked over the
+  partition around each fault (``flow/eco_edge_landing.tcl``); and a fourth
+  (``flow/top/eco4.tcl``) that blocks M7 along the whole edge for a short
+  still left, puts a repeater at the middle of two-pin nets over the slew
+  limit, moves leaf clock buffers towards their flops
+  (``flow/eco_clock_leaves.tcl``) and puts three buffers on ``tms``. The
+  supply trim keeps the partitions' feeds.
 - Every stage writes its wall time and peak memory to
   ``build/flow/stage_times.csv``.
 
@@ -223,11 +226,12 @@ detailed route, faults                        18 at iteration 13  16 at iteratio
 
 Route 12's detailed route was stopped in iteration 60 after 4 h 15 min and
 wrote no database. Route 14, on the repaired RTL, ended its capped detailed
-route with 14 faults in 102.7 min at 18.8 GB, and its three ECO rounds left
-one. The sign-off of its final top gave SIGNOFF FAIL on that short, 8 clock
-pins over 60 ps at TT and one pin over the 320 ps slew limit, and its flat
-timing misses hold by 18.5 ps at SS (runs/top_route14.rst), so release 1.1 has
-no signed-off top yet.
+route with 14 faults in 102.7 min at 18.8 GB, and its four ECO rounds left
+none. The sign-off of its final top gave SIGNOFF OPEN with 28 checks passed,
+open only on ``levels``, the partition's open mutant draw; setup is +49.3 ps at
+SS and hold +6.1 ps at FF, and flat timing, the gate-level checks, the power
+reports and the hand-off pass (runs/top_route14.rst). Release 1.1 has no
+signed-off top yet, and ``signoff run --release`` has not run on it.
 
 Route 13 ran route 12's tree stage again with the cells locked while the
 corner buffers are legalised, and gave 1,726 tree hold buffers; the flow takes

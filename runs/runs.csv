@@ -106,3 +106,7 @@ top_route14,polar_top,sign-off,0.0500,0.0,0.0103,,2,200470,"round 2's top: SIGNO
 top_route14,polar_top,ECO round 3,0.0492,0.0,0.0088,,1,153832,"M7 blocked around the 2 shorts; route 94.5 min on 8 threads, peak 17.9 GB; spine_leg12780 clean, net13667 still shorted 0.32 um past its blockage"
 top_route14,polar_top,sign-off,0.0502,0.0,0.0057,,1,200470,"round 3's final top: SIGNOFF FAIL (routing 1 short, clocks 8 pins up to 61.6 ps at TT, electrical wire1406/A 394 ps); IR 1.30%/1.36% (estimate); 280.4 mW; runs/signoff.csv"
 top_route14,polar_top,flat timing,0.0104,,-0.0185,,,,"round 3's final top, nine sessions: hold -18.5 ps at SS in func, shift and mbist (tms into u_tap/state); the other six pass"
+top_route14,polar_top,ECO round 4,0.0488,0.0,0.0094,,0,153833,"net13667 blocked along u_part4's whole east edge, 1 mid-wire repeater (net18928), frame_skid clock leaf moved 38.7 um towards its flops, 3 BUFx2 on tms; route 55.2 min on 12 threads, peak 19.4 GB; 0 faults after iteration 6"
+top_route14,polar_top,sign-off,0.0493,0.0,0.0061,,0,200470,"round 4's final top: SIGNOFF OPEN, 28 passed, open: levels (the partition's mutant draw); clock pins worst 43.5 ps at TT, slew worst 303.4 ps; IR 1.30%/1.36% (estimate); 280.4 mW; runs/signoff.csv"
+top_route14,polar_top,flat timing,0.0104,,0.0040,,,,"round 4's final top, nine sessions pass; hold at SS +11.7 ps (tms now clear)"
+top_route14,polar_top,gate level,,,,,,,"scripts/gatelevel.sh on round 4's final netlists: all steps pass; idle 6.05%, partial 23.90%, top's own flops gated 97.06%, SLVT 18.86%"

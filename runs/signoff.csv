@@ -16,16 +16,16 @@ polar_part,wire_length_um,399103
 polar_top,bench_throughput_mbps,989.8
 polar_top,bench_window_end_ns,25030
 polar_top,bench_window_start_ns,16753.3
-polar_top,cell_area_um2,5316.17
+polar_top,cell_area_um2,5316.54
 polar_top,core_area_um2,198441
 polar_top,die_area_um2,200470
 polar_top,excepted_endpoints,1752
 polar_top,exceptions,28
-polar_top,hold_slack_ns,0.005713
+polar_top,hold_slack_ns,0.006087
 polar_top,max_delays_ns,31.176
 polar_top,period_ns,1.176
 polar_top,power_mw,280.425
-polar_top,setup_slack_ns,0.050158
+polar_top,setup_slack_ns,0.049301
 polar_top,synth_cells,21381
 polar_top,timed_endpoints,45168
-polar_top,wire_length_um,730751
+polar_top,wire_length_um,730689

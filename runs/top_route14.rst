@@ -1,5 +1,5 @@
-Top route 14: the repaired RTL on partition part_outline3, to global route
-==========================================================================
+Top route 14: the repaired RTL on partition part_outline3
+=========================================================
 
 Route 14 runs the committed top flow on the RTL with the collector-idle repair
 (commit 126ce90) and on the views of partition part_outline3, through
@@ -159,8 +159,8 @@ y = 267.39 um, 0.32 um above the blockage over ``u_part4`` (y = 258.40 to
 267.07 um), with the same M6 short against the partition: the net comes down
 M7 from y = 308.56 um, and a blockage 4.32 um along the edge only moved its
 landing. A blockage over the whole length of the partition's edge, on the side
-of the fault, would leave the net no landing over the obstruction; that change
-is not made.
+of the fault, leaves the net no landing over the obstruction; the fourth round
+below makes that change.
 
 Sign-off
 --------
@@ -227,6 +227,108 @@ input budget from a reference register inside ``u_part4``
 (``u_ijtag/diagnosis_cell[5]``, 415 ps of ``tck`` latency at SS), while the
 TAP's state flops sit at 538 ps, behind a chain of 18 delay buffers
 (``delaybuf_0_`` to ``delaybuf_17_``) in front of the TAP's clock tree. The
-sign-off's own port budget passes on the same path. ``make gatelevel`` was started after it and stopped within a minute so
-that the work could land; the gate-level checks, power reports, hand-off and
-the top floorplan check did not run on route 14.
+sign-off's own port budget passes on the same path. ``make gatelevel`` was started after it and stopped within a minute, so
+the gate-level checks, power reports, hand-off and the top floorplan check did
+not run on round 3's top; they ran on round 4's (below).
+
+Fourth ECO round
+----------------
+
+A fourth round (``flow/top/eco4.tcl``, stages ``5_8_eco4_repair`` and
+``5_eco4``, commit 38505bd) acts on what round 3's top left for sign-off and
+for flat timing, on round 3's routed database and its extracted wires:
+
+* the edge-landing fault of ``net13667`` is blocked on M7 along the whole
+  obstructed length of the partition's edge nearest the fault
+  (``block_edge_landings`` with ``edge``): x = 156.81 to 159.00 um,
+  y = 173.16 to 307.08 um over ``u_part4``. The stage stops if another net's M7
+  wire lies within 0.1 um of such a blockage; none did;
+* two-pin nets whose load slew at SS is over 320 ps take a BUFx6f at the middle
+  of their wire, detour or not (``path_repeaters 320 0 0``): one,
+  ``path_repeater18957`` at (519.2, 162.1 um) on ``net18928`` (209 um of wire
+  for 185 um between its pins, 393.8 ps at ``wire1406/A``);
+* a leaf clock buffer that drives a register clock pin at 57 ps or more at SS
+  moves to the middle of the way from its input's driver to the centre of its
+  loads (``flow/eco_clock_leaves.tcl``): one, the frame_skid leaf of north-chain
+  slice 2 (10 pins at 63.7 to 66.8 ps at SS), from (249.7, 309.4) to
+  (288.4, 309.6 um);
+* three BUFx2 (``tms_delay18958`` to ``18960``) behind the ``tms`` port. On
+  placement estimates the stage's hold slack from ``tms`` at FF rose from
+  +15.3 ps (round 3's extracted wires) to +45.0 ps.
+
+Only the five new or moved cells moved in legalisation (largest move 13.0 um),
+and nine nets were routed again. The repair took 1.0 min at 2.8 GB. Its
+detailed route, on 12 threads, took 55.2 min at a peak of 19.4 GB: 925 faults
+after iteration 0 (18.6 min), 639 after iteration 1 (17.8 min), 646 after
+iteration 2, 14 after iteration 3, 2 after iterations 4 and 5, and 0 after
+iteration 6. The round's own report on its extracted wires reads setup
++48.8 ps at SS, hold +9.4 ps at FF on ``clk``, and no pin over the slew limit.
+The supply trim removed no stack, and ``make gds-top`` wrote the final top.
+
+Sign-off of round 4's top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/polar_top.toml --record -j 8`` on round 4's final top,
+beside ``make flat-timing`` and ``make gatelevel``, gave SIGNOFF OPEN with 28
+checks passed; its last check, DRC, ended after 3,425 s. The one open check is
+``levels``: the partition's own sign-off (run part_outline3) is open on the
+mutants' draw (runs/mutants_part.rst, ``signoff/pending``). Every check that
+failed on round 3's top passes:
+
+* routing: no fault;
+* clocks: 0 of 6,842 clock pins over 60 ps at TT, the worst 43.5 ps at
+  ``u_north_chain/g_column[2].u_slice/frame_skid[53]``;
+* electrical: no pin over 320 ps, the worst 303.4 ps at SS at
+  ``u_north_chain/g_column[1].u_slice/_1487_/A2``.
+
+Setup is +49.3 ps at SS and hold +6.1 ps at FF. IR drop is 1.30% on VDD and
+1.36% on VSS, and power 280.4 mW (estimates). DRC passed on the 410 windows of
+2,046 that the deck drew, and LVS, the bench, equivalence, gate-level
+simulation, crossings and the top's mutants passed. Its figures replace round
+3's in runs/signoff.csv.
+
+Flat timing, gate-level checks and hand-off of round 4's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` (4 threads a session) passed all nine sessions:
+
+========  ========  ==========  =========  ======
+Mode      Corner    Setup       Hold       Result
+========  ========  ==========  =========  ======
+func      slow      +10.4 ps    +11.7 ps   pass
+func      fast      +259.6 ps   +4.0 ps    pass
+func      typical   +204.6 ps   +16.0 ps   pass
+shift     slow      +676.9 ps   +13.3 ps   pass
+shift     fast      +888.1 ps   +13.6 ps   pass
+shift     typical   +828.3 ps   +23.0 ps   pass
+mbist     slow      +10.4 ps    +11.7 ps   pass
+mbist     fast      +259.6 ps   +4.0 ps    pass
+mbist     typical   +204.6 ps   +16.0 ps   pass
+========  ========  ==========  =========  ======
+
+The hold at SS is no longer on ``tms``: the worst endpoint is in ``clk``
+(``u_north_chain/g_column[0].u_slice/result_entry[78]``, +11.7 ps), and the
+worst at FF (+4.0 ps) is as on round 3's top.
+
+``make gatelevel`` (3 threads) passed all of its steps on the final netlists:
+the four partition chains and the 16 top chains of 2,316 or 2,317 flops shift
+with no mismatch; the BIST through the TAP passes in each partition through its
+own SIB (IJTAG paths of 8, 17, 29 and 8 TCK cycles) and in all eight together
+(8, 80, 176 and 8), and fails as it must on a faulty path memory in the
+partition and a faulty sum memory in partition 3 of the top (diagnosis bit 10);
+idle power is 6.05% and partial-load power 23.90% of full load (TT, standard
+cells, estimates); 98.84% of the flops with the partitions and 97.06% of the
+top's own are behind a clock gate; and SLVT is 18.86% of the cells with the
+partitions, 11.72% of the top's own and 19.44% of the partition's.
+
+``make check-floorplan-top check-floorplan-top-faults`` gave TOP FLOORPLAN PASS
+on the final top, and failed on each of its two bad copies as it must.
+
+``make power-reports`` gave POWER REPORTS PASS: standard cells 4.383 mW idle,
+17.320 mW at partial load and 72.447 mW at full load, macros 11.520, 16.409
+and 37.090 mW at their enable duty (estimates); idle is 6.05% and partial load
+23.91% of full load. ``make handoff`` wrote both levels' views and
+``scripts/check_handoff.py`` read them back with PASS on ``polar_part`` and
+``polar_top``.
+
+Not run on round 4's top: ``signoff run --release`` on either level.

@@ -33,24 +33,20 @@ the repair (run part_outline3, runs/part_outline2.rst) gives SIGNOFF OPEN: 27 ch
 flat timing passes, and the one open item is the mutants' draw, 25 of 30 caught against a
 bar of 26, whose five survivors change nothing that an output can show
 (runs/mutants_part.rst, `signoff/pending`). **The top with the repaired RTL (route 14,
-runs/top_route14.rst) is laid out but not signed off.** Its detailed route, capped at 20
-iterations, left 14 faults, and three ECO rounds brought them to one. The sign-off of the
-final top (`signoff run signoff/polar_top.toml --record` after round 3) gives SIGNOFF FAIL
-with 25 checks passed and three failing:
-
-- routing: one M6 short, where the top net `net13667` comes down M7 over `u_part4` into
-  the partition's 1.08 um edge strip. The third ECO round (`flow/eco_edge_landing.tcl`)
-  cleared the other such short, and this net landed just past its blockage;
-- clocks: 8 clock pins at up to 61.6 ps against 60 ps at TT, fed by a leaf buffer 55 um
-  from its flops;
-- electrical: one pin at 394 ps against the 320 ps slew limit, at the end of a 186 um
-  net on M2 and M3.
-
-Setup is +50.2 ps at SS and hold +5.7 ps at FF, and IR drop is 1.30% and 1.36%
-(estimates). Flat timing passes in six of its nine sessions and misses hold by 18.5 ps at
-SS in all three modes, on `tms` into the TAP's state flops. The gate-level checks, power
-reports and hand-off have not run on route 14. Every ECO script under `flow/` runs in this
-build; none is kept for an earlier layout only.
+runs/top_route14.rst) is laid out and gives SIGNOFF OPEN, open only where the partition is.**
+Its detailed route, capped at 20 iterations, left 14 faults, and four ECO rounds brought
+them to none. The sign-off of the final top (`signoff run signoff/polar_top.toml --record`
+after round 4) passes 28 checks, and its one open check, `levels`, is the partition's open
+mutant draw. Setup is +49.3 ps at SS and hold +6.1 ps at FF, the worst clock pin is at
+43.5 ps against 60 ps at TT and the worst signal pin at 303.4 ps against 320 ps, and IR
+drop is 1.30% and 1.36% (estimates). Flat timing passes in all nine sessions, and the
+gate-level checks, the power reports, the hand-off and the top floorplan check pass on the
+final netlists (runs/top_route14.rst). The fourth round (`flow/top/eco4.tcl`) blocks M7
+along the whole edge of a partition where a net came down into its 1.08 um edge strip,
+puts a repeater at the middle of a two-pin net over the slew limit, moves a leaf clock
+buffer towards its flops, and puts three buffers on `tms` for the TAP's hold in flat
+timing. Every ECO script under `flow/` runs in this build; none is kept for an earlier
+layout only.
 
 ![Route 14, the top with the repaired RTL](runs/top_route14.png)
 
@@ -87,9 +83,9 @@ rounds and sign-off:
 | Setup after global route, SS | not recorded | +53.2 ps | +26.4 ps, 41 slew pins over |
 | Scan shift | 3,542 cycles | 2,317 cycles (16 chains within one flop) | 2,317 cycles |
 | Detailed route, peak memory | 47.8 GB and 13 GB or more of swap | 18.8 GB, no swap | 18.8 GB, no swap; 14 faults after 20 iterations in 102.7 min |
-| ECO rounds | four, then the supply trim; 0 faults | none | three; 1 fault (80.2, 81.1 and 94.5 min of routing) |
-| Sign-off | SIGNOFF PASS | not reached | SIGNOFF FAIL (routing 1 short, clocks 8 pins, electrical 1 pin) |
-| Setup at SS, hold | +54.7 ps, +9.5 ps | not reached | +50.2 ps, +5.7 ps |
+| ECO rounds | four, then the supply trim; 0 faults | none | four; 0 faults (80.2, 81.1, 94.5 and 55.2 min of routing) |
+| Sign-off | SIGNOFF PASS | not reached | SIGNOFF OPEN, 28 passed; open: levels (the partition's mutant draw) |
+| Setup at SS, hold | +54.7 ps, +9.5 ps | not reached | +49.3 ps, +6.1 ps |
 
 ## Targets and results
 
