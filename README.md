@@ -144,7 +144,7 @@ The test command is `make ci` (also what `.ci/run` calls). It runs, in parallel:
   equivalence proofs of the top's clock gating (`tests/formal/`) and
   `scripts/check_failures.sh`, which shows each own check failing on its bad input.
 
-It ends with one `N passed, N failed` line. From a clean clone of commit f4d6b7b with an empty HOME, `.ci/run` passed all 16 steps in 23 minutes on 15 cores, beside the top's global route. The commits after it change records, documents and the top's routing and ECO stages, which CI does not run.
+It ends with one `N passed, N failed` line. From a clean clone of commit e9375ef with an empty HOME, `.ci/run` passed all 16 steps in 17 minutes on 15 cores, with nothing else running.
 
 Other targets: `make place-part`, `make place-top` (placed databases under `build/flow/`),
 `make cts-part route-part gds-part views-part signoff-part` and `make cts-top route-top
